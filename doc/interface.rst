@@ -145,7 +145,8 @@ word hold until the transfer.
 
 Each frame is 256 words in symbol order, and ``llr_last`` is 1 on word 255. Word ``n`` of a frame
 holds the LLRs of the frame's symbol ``n``. In each half, slot ``j`` is in bits ``5j+4..5j`` and
-bits 63..60 are zero. A half whose subcarrier's profile is invalid for the frame is zero. Frames
+bits 63..60 are zero. A half whose subcarrier's profile is invalid for the frame is zero.
+``llr_data`` is not specified while ``llr_valid`` is 0, and ``llr_last`` is then 0. Frames
 come out whole and in order. A frame that completes while the other buffer half is still
 draining is dropped, counted in ``DROPS`` and sets the overflow flag, so the frames on the port
 are the written frames less the dropped ones. With ``llr_ready`` held at 1 no frame is dropped and
@@ -190,7 +191,8 @@ Register map
    * - 0x0008
      - ``DROPS``
      - R, W
-     - [15:0] dropped frames (saturating), [16] overflow flag. Any write clears both.
+     - [15:0] dropped frames (saturating), [16] overflow flag. Any write clears both. A drop at
+       the clearing edge is counted after the clear.
    * - 0x000C
      - ``FRAMES``
      - R
@@ -203,8 +205,8 @@ Register map
    * - 0x0018, 0x001C
      - ``ACTIVE0``, ``ACTIVE1``
      - R
-     - [5:0] active leaf, [8] profile valid, [31:16] ``FRAMES`` value of the frame whose first
-       symbol started the active profile's commit
+     - [5:0] active leaf, [8] profile valid, [31:16] the ``FRAMES`` count, that frame included, of
+       the frame whose first symbol started the active profile's commit
    * - 0x0020
      - ``COMMIT``
      - R, W
@@ -256,8 +258,9 @@ Where requests meet
    * - switch to the active leaf
      - the profile's fields are refreshed at the boundary and the loop keeps its state.
    * - window start while updates are in flight
-     - no update of the earlier window writes or forwards into the new one. The new window takes
-       the next ``N`` qualifying symbols that reach S6.
+     - no update of the earlier window writes or forwards into the new one. A symbol in S6 in the
+       cycle of the start belongs to neither window. The new window takes the next ``N``
+       qualifying symbols that reach S6.
    * - statistics read while the window is open
      - SLVERR, no macro access.
    * - statistics update and AXI read on the macro's read port

@@ -29,16 +29,19 @@ module dmp_loop (
     // PROPORTIONAL AND INTEGRAL TERMS
     // rhu(v, s) is taken as the shifted value plus bit s - 1 of v, which keeps a full-width
     // adder off the NCO path. Only bits ki + 15 .. ki of the integrator reach theta.
-    wire [15:0] error_extended = {{3{phase_error[12]}}, phase_error};
+    // Without an update the terms are zero, so the adders themselves hold the loop and no
+    // hold mux follows them.
+    wire [12:0] error_step = update ? phase_error : 13'd0;
+    wire [15:0] error_extended = {{3{error_step[12]}}, error_step};
     wire [15:0] proportional = $signed(error_extended) >>> kp;
     wire proportional_round = (kp != 4'd0) & error_extended[kp-4'd1];
-    wire [15:0] integral = integrator[{1'b0, ki}+:16];
-    wire integral_round = (ki != 4'd0) & integrator[{1'b0, ki - 4'd1}];
+    wire [15:0] integral = update ? integrator[{1'b0, ki}+:16] : 16'd0;
+    wire integral_round = update & (ki != 4'd0) & integrator[{1'b0, ki - 4'd1}];
 
     // NCO AND INTEGRATOR
     // Reset and clear share one select, and the clear value comes from registers alone, so the
-    // port's valid reaches theta and the integrator through a single mux level. The gate opens
-    // on an armed clear, and the loop holds if the frame's first symbol does not come.
+    // port's valid reaches theta and the integrator through a single mux level. The gate also
+    // opens on an armed clear, and the loop adds zero if the frame's first symbol does not come.
     wire [31:0] clear_integrator = {{16{clear_frequency[15]}}, clear_frequency} << clear_ki;
     wire [31:0] restart_integrator = reset ? 32'd0 : clear_integrator;
 
@@ -46,9 +49,9 @@ module dmp_loop (
         if (reset | clear) begin
             theta <= 16'd0;
             integrator <= restart_integrator;
-        end else if (update) begin
+        end else begin
             theta <= theta + proportional + integral + {15'd0, proportional_round} + {15'd0, integral_round};
-            integrator <= integrator + {{19{phase_error[12]}}, phase_error};
+            integrator <= integrator + {{19{error_step[12]}}, error_step};
         end
     end
 

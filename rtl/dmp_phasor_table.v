@@ -76,11 +76,25 @@ module dmp_phasor_table (
         endcase
     endfunction
 
+    function automatic [454:0] quarter_table(input integer size);
+        integer index;
+        begin
+            quarter_table = 455'd0;
+            for (index = 0; index < size; index = index + 1)
+                quarter_table[7*index+:7] = quarter_sine(index[6:0]);
+        end
+    endfunction
+
+    // The table is read as a constant vector rather than through the case above, so synthesis
+    // keeps it as logic behind theta and does not fold theta's register into a ROM read port.
+    localparam [454:0] QUARTER = quarter_table(65);
+
     // QUADRANT FOLDING
     wire [1:0] quadrant = angle[7:6];
     wire [6:0] offset = {1'b0, angle[5:0]};
-    wire [6:0] rising = quarter_sine(offset);
-    wire [6:0] falling = quarter_sine(7'd64 - offset);
+    wire [6:0] mirrored = 7'd64 - offset;
+    wire [6:0] rising = QUARTER[7*offset+:7];
+    wire [6:0] falling = QUARTER[7*mirrored+:7];
 
     wire [6:0] sine_magnitude = quadrant[0] ? falling : rising;
     wire [6:0] cosine_magnitude = quadrant[0] ? rising : falling;

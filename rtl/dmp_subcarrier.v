@@ -37,9 +37,10 @@ module dmp_subcarrier (
 );
 
     // COMMIT SEQUENCE
-    // The decisions are made from registers ahead of the port's valid, which only qualifies them.
-    // Bit k of commit_stage is set after edge t + k, t being the edge that sampled the frame's
-    // first symbol.
+    // The commit and clear decisions are armed from registers alone, and the port's valid only
+    // qualifies them. The pending set's complete bit and leaf are taken as the profile unit holds
+    // them, because a copy a cycle late would push a set that completes just before a frame
+    // boundary to the next frame. Bit k of commit_stage is set after edge t + k.
     wire leaf_change = ~active_valid | (pend_leaf != active_leaf);
     wire armed = first & pend_complete;
     wire armed_clear = armed & leaf_change;
@@ -167,21 +168,21 @@ module dmp_subcarrier (
     end
 
     // SYMBOL TAGS
-    // A symbol carries its frame's profile-valid bit to S8 and the loop epoch to S7.
+    // A symbol carries its frame's profile-valid bit to S8 and the loop epoch to S6.
     reg epoch;
     reg [8:0] profile_tag;
-    reg [7:0] epoch_tag;
+    reg [6:0] epoch_tag;
     wire epoch_next = loop_clear ? ~epoch : epoch;
 
     always @(posedge clk) begin
         if (reset) begin
             epoch <= 1'b0;
             profile_tag <= 9'd0;
-            epoch_tag <= 8'd0;
+            epoch_tag <= 7'd0;
         end else begin
             epoch <= epoch_next;
             profile_tag <= {profile_tag[7:0], take & (armed | active_valid)};
-            epoch_tag <= {epoch_tag[6:0], epoch_next};
+            epoch_tag <= {epoch_tag[5:0], epoch_next};
         end
     end
 
@@ -238,7 +239,17 @@ module dmp_subcarrier (
         phase_error_sum <= {phase_error[11], phase_error[11:0]} + {phase_error[23], phase_error[23:12]};
 
     // S8 LOOP, S9 PHASOR
-    wire loop_update = profile_tag[7] & (epoch_tag[7] == epoch);
+    // The update is registered a cycle early from the symbol's tags in S6. A clear at that edge
+    // toggles the epoch, so it inverts the epoch compare.
+    reg loop_update;
+    wire epoch_match = (epoch_tag[6] == epoch);
+
+    always @(posedge clk) begin
+        if (reset)
+            loop_update <= 1'b0;
+        else
+            loop_update <= profile_tag[6] & (loop_clear ? ~epoch_match : epoch_match);
+    end
 
     dmp_loop u_loop (
         .clk             (clk),

@@ -1,0 +1,98 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/dmp
+RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+export BUILD RTL
+
+OPENROAD := openroad -no_init -exit
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+COMMON := flow/setup.tcl flow/load.tcl
+
+.PHONY: all ci ci-flow synth floorplan place scan macros pins taps pdn global_place detail_place \
+	check-floorplan check-floorplan-case power-sources clean FORCE
+
+all: place
+
+# STAGES
+# Each stage reruns when the content of its inputs changes. A stamp holds the
+# inputs' checksums and is rewritten only when they differ, so dates alone
+# never start a stage.
+define stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS := flow/setup.tcl flow/synth.tcl $(RTL)
+FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl $(BUILD)/synth.v
+SCAN_INPUTS := $(COMMON) flow/scan_swap.tcl $(BUILD)/floorplan.odb
+MACROS_INPUTS := $(COMMON) flow/macros.tcl $(BUILD)/scan.odb
+PINS_INPUTS := $(COMMON) flow/pins.tcl $(BUILD)/macros.odb
+TAPS_INPUTS := $(COMMON) flow/taps.tcl $(BUILD)/pins.odb
+PDN_INPUTS := $(COMMON) flow/pdn.tcl $(BUILD)/taps.odb
+GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl constraints/dmp_func.sdc $(BUILD)/pdn.odb
+DETAIL_PLACE_INPUTS := $(COMMON) flow/detail_place.tcl constraints/dmp_func.sdc $(BUILD)/global_place.odb
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,scan,$(SCAN_INPUTS)))
+$(eval $(call stamp,macros,$(MACROS_INPUTS)))
+$(eval $(call stamp,pins,$(PINS_INPUTS)))
+$(eval $(call stamp,taps,$(TAPS_INPUTS)))
+$(eval $(call stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
+$(eval $(call stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_cells.txt
+
+$(BUILD)/%.odb: $(STAMPS)/%.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(or $(STAGE_SCRIPT_$*),flow/$*.tcl) > $(LOGS)/$*.log 2>&1 || { grep -v STA-1212 $(LOGS)/$*.log | tail -20; exit 1; }
+	@grep -E '^(FLOORPLAN|MACRO|SCAN|TAPS)' $(LOGS)/$*.log || true
+	@test -f $@
+
+STAGE_SCRIPT_scan := flow/scan_swap.tcl
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+taps: $(BUILD)/taps.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+detail_place place: $(BUILD)/detail_place.odb
+
+# CHECKS
+check-floorplan: $(BUILD)/detail_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|Error)'
+
+# The bad case must fail the floorplan check on each of its faults.
+check-floorplan-case: $(BUILD)/detail_place.odb
+	! CASE=tests/cases/floorplan_faults.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_case.log 2>&1
+	grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan_case.log
+	grep -q '^FAIL notch' $(LOGS)/check_floorplan_case.log
+	grep -q '^FAIL macro orientation' $(LOGS)/check_floorplan_case.log
+	grep -q '^FAIL pin sides' $(LOGS)/check_floorplan_case.log
+
+power-sources: $(BUILD)/pdn.odb
+	$(OPENROAD) scripts/power_sources.tcl 2>&1 | sed -n '/^\[power\]/,$$p'
+
+# CONTINUOUS INTEGRATION
+ci-flow: $(BUILD)/global_place.odb
+
+ci:
+	signoff run signoff/dmp.toml --only lock,design,bench --out build/signoff-ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/dmp.toml --early $(BUILD)/global_place.odb --out build/signoff-ci-early
+	$(MAKE) place check-floorplan check-floorplan-case
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,44 @@
+source flow/load.tcl
+open_stage global_place
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# buffer_ports leaves out scan_en because case analysis holds it, so that
+# port gets its buffer by hand, just inside its pin.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_buffer -location [list $pin_x 2.0]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# Placement leaves weak drivers on long nets, so cells are sized and buffered
+# against the placed wires before the tree is built.
+repair_timing -setup -repair_tns 100 -verbose
+global_connect
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+check_constraints
+check_supplies
+
+save_stage detail_place
+
+# PLACED TIMING
+estimate_parasitics -placement
+file delete $report_dir/place_timing.txt
+tee -file $report_dir/place_timing.txt -append { report_wns }
+tee -file $report_dir/place_timing.txt -append { report_tns }
+tee -file $report_dir/place_timing.txt -append { report_worst_slack -min }
+tee -file $report_dir/place_timing.txt -append { report_checks -path_delay max -group_path_count 5 -format end }
+tee -file $report_dir/place_timing.txt -append { report_checks -path_delay max -fields {slew cap fanout} -digits 1 }

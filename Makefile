@@ -12,7 +12,7 @@ LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow synth floorplan place scan macros pins taps pdn global_place detail_place \
-	check-floorplan check-floorplan-case power-sources clean FORCE
+	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case clean FORCE
 
 all: place
 
@@ -89,10 +89,23 @@ power-sources: $(BUILD)/pdn.odb
 ci-flow: $(BUILD)/global_place.odb
 
 ci:
+	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/dmp.toml --only lock,design,bench --out build/signoff-ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/dmp.toml --early $(BUILD)/global_place.odb --out build/signoff-ci-early
-	$(MAKE) place check-floorplan check-floorplan-case
+	$(MAKE) place check-floorplan check-floorplan-case check-vt check-vt-case
+
+check-vt: $(BUILD)/detail_place.odb
+	$(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(LOGS)/check_vt.log | grep -E '^(VT|PASS|FAIL|Error)'
+
+# A limit under the design's share must fail the check.
+check-vt-case: $(BUILD)/detail_place.odb
+	! SLVT_LIMIT=5 $(OPENROAD) scripts/vt_mix.tcl > $(LOGS)/check_vt_case.log 2>&1
+	grep -E '^FAIL SLVT' $(LOGS)/check_vt_case.log
+
+# The picture needs no display: Qt draws offscreen.
+picture: $(BUILD)/detail_place.odb
+	QT_QPA_PLATFORM=offscreen STAGE=detail_place PICTURE=doc/layout_placed.png $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -53,16 +53,24 @@
     "files": [
       "tb/dmp_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase",
+      "+test=loop",
+      "+test=switch",
+      "+test=switch_window",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets +seed=3",
+      "+test=stats",
+      "+test=overflow",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",

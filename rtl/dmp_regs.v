@@ -234,10 +234,12 @@ module dmp_regs #(
     // Register values
     wire [6*SUBCARRIERS-1:0]  requested_leaf;
     wire [16*SUBCARRIERS-1:0] active_frame;
+    wire [6*SUBCARRIERS-1:0]  reported_leaf;
+    wire [SUBCARRIERS-1:0]    reported_valid;
     wire [8*LANES-1:0]        length;
     reg  [5:0]                committed_leaf;
 
-    wire [1:0] valid_bits = active_valid;
+    wire [1:0] valid_bits = reported_valid;
     wire [1:0] pending_bits = switch_pending;
     wire [3:0] window_open_bits = window_open;
     wire [3:0] window_done_bits = window_done;
@@ -257,8 +259,8 @@ module dmp_regs #(
             assign read_values[32*(SELECT_SWITCH+c) +: 32] = {23'd0, switch_pending[c], 2'd0,
                                                               requested_leaf[6*c +: 6]};
             assign read_values[32*(SELECT_ACTIVE+c) +: 32] = {active_frame[16*c +: 16], 7'd0,
-                                                              active_valid[c], 2'd0,
-                                                              active_leaf[6*c +: 6]};
+                                                              reported_valid[c], 2'd0,
+                                                              reported_leaf[6*c +: 6]};
         end
 
         for (l = 0; l < LANES; l = l + 1) begin : g_read_lane
@@ -362,16 +364,27 @@ module dmp_regs #(
                 .gated_clk   (active_clock)
             );
 
+            // Leaf, valid and frame are taken at one edge, so a read never pairs the new leaf
+            // with the previous commit's frame.
             reg [15:0] frame_value;
+            reg [5:0]  active_leaf_value;
+            reg        active_valid_value;
 
             always @(posedge active_clock) begin
-                if (reset)
+                if (reset) begin
                     frame_value <= 16'd0;
-                else
+                    active_leaf_value <= 6'd0;
+                    active_valid_value <= 1'b0;
+                end else begin
                     frame_value <= frame_count;
+                    active_leaf_value <= active_leaf[6*c +: 6];
+                    active_valid_value <= active_valid[c];
+                end
             end
 
             assign active_frame[16*c +: 16] = frame_value;
+            assign reported_leaf[6*c +: 6] = active_leaf_value;
+            assign reported_valid[c] = active_valid_value;
         end
     endgenerate
 

@@ -90,7 +90,7 @@ ci-flow: $(BUILD)/global_place.odb
 
 ci:
 	python3 -m pytest -q tests/test_model.py
-	signoff run signoff/dmp.toml --only lock,design,bench --out build/signoff-ci-function
+	signoff run signoff/dmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/dmp.toml --early $(BUILD)/global_place.odb --out build/signoff-ci-early
 	$(MAKE) place check-floorplan check-floorplan-case check-vt check-vt-case

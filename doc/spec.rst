@@ -458,3 +458,47 @@ synchronous: data addressed at one edge is on the output after it and holds unti
 A 1R1W read of the address being written at the same edge returns the old contents. The macros
 have typical-only timing views, so they carry a 10% derate and every figure that rests on them is
 an estimate. Their pins are all on one face, so they are placed R0 or MY only.
+
+Floorplan
+=========
+
+The outline is an L: a rectangle of 1.6:1 less its northeast notch, which is half the width and
+60% of the height (30% of the box). The decoder's input stage fills the notch, so the notch has no
+rows and carries a placement blockage and a routing blockage on every layer, and the abstract
+marks it as outside the block.
+
+Sizing
+   The L is sized so that the scan-swapped netlist and the macros start placement at 46% of its
+   area. At the synthesis of record the cells take 11,098 um2 after the scan swap and the macros
+   5,301 um2, so the L needs 35,650 um2 and the box 50,930 um2. Rounded to the row and site grid
+   with a 1.08 um core margin, the die is 290.52 x 181.44 um and the notch starts at
+   (145.26, 72.36). Scan, hold buffers at the macro inputs, the clock tree and repair are
+   expected to take the final figure to about 55%, so every macro pin face keeps a channel of at
+   least 6 um.
+
+Placement of the units
+   - The lanes run west to east in four stripes, so each input register and ``eq_err`` output
+     register sits at its west-edge pins, lane 0 at the north. Each subcarrier's loop lies between
+     its two lane stripes.
+   - The statistics macros stand in a column at the east end of the lane stripes, pins facing west
+     to their lane (R0).
+   - The crossbar sits at the L's inner corner. Banks 0 and 1 are stacked along the notch's west
+     edge with their pins facing east to the notch edge and its LLR pins (MY), and banks 2 and 3
+     stand in the arm below the notch with their pins facing west to the corner (R0).
+   - The profile macro, the profile engine and the AXI front end are in the arm, near the AXI pins
+     on the arm's south edge.
+
+Pins
+   Equalizer ports on the west edge in lane order, ``llr_data[63:0]`` on the notch's west edge,
+   ``llr_data[127:64]`` on its south edge, ``llr_valid``, ``llr_last`` and ``llr_ready`` at the inner
+   corner, and AXI, clocks, resets and scan on the south edge, the clocks and resets near the
+   corner's x.
+
+Power grid
+   M1 and M2 rails, M5 and M6 straps and M7 straps, with the supply pins on M7. M8 and M9 are left
+   to the chip's grid. The IR analysis feeds the block where the chip's M8 straps, 20 um apart for
+   each net, cross the block's M7 straps, and counts 6 mW for each 256x64 macro, 4 mW for the
+   64x256 and 5 mW for each 64x64. The drop limit is 3% per rail.
+
+Layers
+   Signals use M1 to M7.

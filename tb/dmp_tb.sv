@@ -3079,10 +3079,12 @@ module dmp_tb;
 
     // read-only and unmapped addresses
     read_only = '{A_ID, A_STATUS, A_FRAMES, A_ACTIVE0, A_ACTIVE0 + 16'd4, A_PROFILE, A_PROFILE + 16'h07FC,
-                  A_STATS, A_STATS + 16'h07FC};
+                  A_STATS, A_STATS + 16'h07FC, A_PROFILE + 16'h0040, A_PROFILE + 16'h0010,
+                  A_STATS + 16'h0040, A_STATS + 16'h005C};
     foreach (read_only[i]) wr(read_only[i], 32'hFFFF_FFFF, SLVERR);
     unmapped = '{16'h0024, 16'h0028, 16'h003C, 16'h0060, 16'h007C, 16'h0090, 16'h00FC, 16'h0100, 16'h0FFC,
-                 16'h1800, 16'h4000, 16'h7FFC, 16'h8800, 16'hC000, 16'hFFFC};
+                 16'h1800, 16'h4000, 16'h7FFC, 16'h8800, 16'hC000, 16'hFFFC, 16'h0140, 16'h0840,
+                 16'h4040, 16'hC05C, 16'h2010, 16'h4080};
     foreach (unmapped[i]) begin
       rd(unmapped[i], value, SLVERR);
       wr(unmapped[i], 32'hFFFF_FFFF, SLVERR);

@@ -64,3 +64,14 @@ run has reached routing yet, so overflow and DRC counts are not available.
      - 77,408 (78,612 placed)
      - 290.52 x 181.44
      - placement-timing
+   * - p5
+     - 7905347
+     - detailed placement
+     - -4.5
+     - -0.006
+     - +17.6
+     - not routed
+     - not routed
+     - 77,707 (78,888 placed)
+     - 290.52 x 181.44
+     - placement-timing

@@ -12,7 +12,7 @@ LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow synth floorplan place scan macros pins taps pdn global_place detail_place \
-	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case clean FORCE
+	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case clean FORCE
 
 all: place
 
@@ -90,6 +90,7 @@ ci-flow: $(BUILD)/global_place.odb
 
 ci:
 	python3 -m pytest -q tests/test_model.py
+	$(MAKE) check-reset-x check-reset-x-case
 	signoff run signoff/dmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/dmp.toml --early $(BUILD)/global_place.odb --out build/signoff-ci-early
@@ -102,6 +103,16 @@ check-vt: $(BUILD)/detail_place.odb
 check-vt-case: $(BUILD)/detail_place.odb
 	! SLVT_LIMIT=5 $(OPENROAD) scripts/vt_mix.tcl > $(LOGS)/check_vt_case.log 2>&1
 	grep -E '^FAIL SLVT' $(LOGS)/check_vt_case.log
+
+check-reset-x:
+	scripts/check_reset_x.sh rtl
+
+# The patched RTL leaves a response bit without reset, which the check must see.
+check-reset-x-case:
+	rm -rf $(BUILD)/reset_x_case && mkdir -p $(BUILD)/reset_x_case && cp -r rtl $(BUILD)/reset_x_case/
+	patch -s -d $(BUILD)/reset_x_case -p1 < tests/cases/reset_x_bad.patch
+	! scripts/check_reset_x.sh $(BUILD)/reset_x_case/rtl > $(LOGS)/check_reset_x_case.log 2>&1
+	grep -E '^FAIL axi_bresp' $(LOGS)/check_reset_x_case.log
 
 # The picture needs no display: Qt draws offscreen.
 picture: $(BUILD)/detail_place.odb

@@ -11,7 +11,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
-.PHONY: all ci ci-flow synth floorplan place scan macros pins taps pdn global_place detail_place \
+.PHONY: all ci ci-flow synth floorplan place cts global_route scan macros pins taps pdn global_place detail_place \
 	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case clean FORCE
 
 all: place
@@ -46,6 +46,10 @@ $(eval $(call stamp,taps,$(TAPS_INPUTS)))
 $(eval $(call stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
+CTS_INPUTS := $(COMMON) flow/cts.tcl constraints/dmp_func.sdc $(BUILD)/detail_place.odb
+GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS)))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.md5
 	@mkdir -p $(LOGS)
@@ -69,6 +73,8 @@ taps: $(BUILD)/taps.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 detail_place place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 
 # CHECKS
 check-floorplan: $(BUILD)/detail_place.odb

@@ -158,7 +158,8 @@ AXI4-Lite interface
 The front end serves one transfer at a time. The ready signals are registered.
 
 - ``awready`` and ``wready`` are 1 while no write is held, ``arready`` while no read is held, and
-  all three are 0 while either reset is active. A write is held from its address and data
+  all three are 0 while the front end or the core is in reset. Each reset acts two edges of its
+  own clock behind its port. A write is held from its address and data
   handshakes until its response handshake, and a read likewise.
 - Address and data of a write may come in either order or together.
 - Requests go to the core in the order in which they became complete (a write needs both
@@ -230,6 +231,7 @@ Register map
        ``+ 4``. SLVERR while the lane's window is not done
 
 Any other address, and a write to a read-only register, is answered with SLVERR and does nothing.
+Bits that the table does not name read 0.
 Registers and counters other than the staging register are cleared by the core reset. After reset
 every window is done and empty, ``FRAMES`` is 0, both profiles are invalid and ``ACTIVE`` reads 0.
 

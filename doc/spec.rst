@@ -223,6 +223,8 @@ half-word and take their 5-bit selects from subcarrier 0's active profile, slots
 subcarrier 1's and take theirs from subcarrier 1's profile. Select ``s`` of slot ``12 c + j`` names
 input ``(s + 12 c) mod (6 LANES)``. Every output therefore reaches all 24 inputs, and a profile
 works the same on either subcarrier. A slot of a subcarrier whose profile is invalid carries zero.
+A slot of a valid subcarrier that names a lane of an invalid one carries that lane's LLR, whose
+value is not specified.
 
 LLR buffers
 ===========

@@ -12,7 +12,7 @@ LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow synth floorplan place cts global_route scan macros pins taps pdn global_place detail_place \
-	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case clean FORCE
+	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate clean FORCE
 
 all: place
 
@@ -119,6 +119,10 @@ check-reset-x-case:
 	patch -s -d $(BUILD)/reset_x_case -p1 < tests/cases/reset_x_bad.patch
 	! scripts/check_reset_x.sh $(BUILD)/reset_x_case/rtl > $(LOGS)/check_reset_x_case.log 2>&1
 	grep -E '^FAIL axi_bresp' $(LOGS)/check_reset_x_case.log
+
+# Estimate only: signoff's ir needs a routed database.
+ir-estimate: $(BUILD)/detail_place.odb
+	$(OPENROAD) scripts/ir_estimate.tcl 2>&1 | tee $(LOGS)/ir_estimate.log | grep -E '^(PASS|FAIL|Error)'
 
 # The picture needs no display: Qt draws offscreen.
 picture: $(BUILD)/detail_place.odb

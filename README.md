@@ -33,7 +33,7 @@ so every timing figure is an estimate.
 | pin edges | floorplan check passes | met at placement |
 | signals on M1 to M7 | flow settings checked; no routing yet | open |
 | SLVT at most 32% of cells | 16.8% of 78,888 placed cells | met at placement |
-| static IR drop 3% per rail | not measured: signoff's ir needs a routed database | open |
+| static IR drop 3% per rail | estimate 8.5% (VDD) and 5.4% (VSS) at a uniform activity of 0.2; signoff's ir needs a routed database | open, over the limit |
 | about 50,000 cells (estimate) | 77,707 synthesized, 72,448 without buffers; 11,145 flops | recorded |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
@@ -58,13 +58,15 @@ Open:
 
 - Clock trees, routing, GDS, the whole `signoff run` and the hand-off views.
 - IR drop: `signoff run --only power,ir` on the placed database stops with "extraction found no
-  routed net". It needs a routed database. The feed points are in `signoff/dmp.toml`.
+  routed net". It needs a routed database. The feed points are in `signoff/dmp.toml`. The own
+  estimate (`make ir-estimate`, record `runs/ir-estimate.rst`) reads 8.5% on VDD, over the 3%
+  limit, so the grid needs work before routing.
 - Mutant survivors that no test catches yet: a stuck bit 8 of the frame count (needs 256 frames),
   a stuck rounding bit in lane 2's derotator (only odd products, which noiseless points never give),
   lane 0's Q error term for level 5, a statistics window-start gate, and a pending-copy request
   term. The write clock of a statistics macro inverted also survives, because forwarding covers
   every read within two cycles of a write.
-- The project's own checks for scan flush, four-state reset, skew and insertion delay, clock
+- The project's own checks for scan flush, skew and insertion delay, clock
   slew and the netlist stage count of the crossbar.
 
 ## Use
@@ -79,6 +81,8 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis through detailed placement in `build/dmp/`, restarting from the stage whose inputs' content changed |
 | `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
+| `make ir-estimate` | static drop estimate on the placed database, until the block is routed |
+| `make check-reset-x` | four-state Icarus reset check of the control outputs |
 | `make picture` | the layout picture |
 
 Runs are recorded in `runs/`.

@@ -3,8 +3,8 @@ Runs of dmp
 ============
 
 Every run is at the SS corner (0.63 V, 100 C) in the ``func`` mode, with scan flops, 5% OCV and the
-locked uncertainty. Timing at placement uses placement-estimated parasitics and ideal clocks. No
-run has reached routing yet, so overflow and DRC counts are not available.
+locked uncertainty. Timing at placement uses placement-estimated parasitics and ideal clocks. Run g1 reached
+global routing. No run has been detail-routed, so DRC counts are not available.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +75,14 @@ run has reached routing yet, so overflow and DRC counts are not available.
      - 77,707 (78,888 placed)
      - 290.52 x 181.44
      - placement-timing
+   * - g1
+     - 7905347
+     - global route
+     - -68.8
+     - -4.84
+     - -23.7
+     - 0
+     - not routed
+     - 78,888 placed, 3,339 hold buffers
+     - 290.52 x 181.44
+     - tree-and-global-route

@@ -5,7 +5,8 @@ One instance takes two subcarriers (four symbol lanes) from the equalizer at 1 G
 and demaps them, returns the decision error to the equalizer, and delivers 24 soft bits per cycle
 to the FEC decoder through an interleaving crossbar and ping-pong buffers. It is one flat block in
 ASAP7 at 1.0 GHz with nine SRAM macros on an L-shaped outline. The design is **not signed off**:
-it has been placed, and the clock tree, routing and the whole sign-off run are still to come.
+it has been placed and globally routed once, and detailed routing and the whole sign-off run are
+still to come.
 
 ![Placed layout](doc/layout_placed.png)
 
@@ -21,9 +22,9 @@ so every timing figure is an estimate.
 
 | target (specification) | measured | status |
 |---|---|---|
-| core clock 1.0 GHz, setup at SS with OCV | WNS -4.5 ps, TNS -6.0 ps after placement | open: tree, routing and sign-off not run |
+| core clock 1.0 GHz, setup at SS with OCV | WNS -4.5 ps after placement (p5); -68.8 ps after the tree and global route (g1) | open: detailed routing and sign-off not run |
 | AXI clock 500 MHz | all `axi_clk` paths met after placement | open: as above |
-| hold at SS and FF, 8 ps uncertainty | +17.6 ps at SS with ideal clocks; FF not run | open |
+| hold at SS and FF, 8 ps uncertainty | -23.7 ps at SS after the tree and global route (g1); FF not run | open |
 | modes `func` and `shift` | both SDCs pass signoff's early checks (sdc, constrained, exceptions) | open: timing not run |
 | port budgets (equalizer, decoder, AXI) | in the SDCs, counted from the mean clock arrival; early checks pass | open: timed only at placement |
 | throughput 24 LLRs per cycle | 24.00 (`FIGURE llrs_per_cycle`, workload run) | met on RTL |
@@ -31,7 +32,7 @@ so every timing figure is an estimate.
 | crossbar latency at most 3 cycles | 3, held by an assertion in every bench run | met on RTL; netlist stage count not written |
 | L outline, 1.6:1 box, 30% notch, 46% start | die 290.52 x 181.44 um, notch from (145.26, 72.36); 46.0% at the floorplan, 46.6% placed | met |
 | pin edges | floorplan check passes | met at placement |
-| signals on M1 to M7 | flow settings checked; no routing yet | open |
+| signals on M1 to M7 | global route on M2 to M7 with no overflow (g1); no detailed routing yet | open |
 | SLVT at most 32% of cells | 16.8% of 78,888 placed cells | met at placement |
 | static IR drop 3% per rail | estimate 8.5% (VDD) and 5.4% (VSS) at a uniform activity of 0.2; signoff's ir needs a routed database | open, over the limit |
 | about 50,000 cells (estimate) | 77,707 synthesized, 72,448 without buffers; 11,145 flops | recorded |
@@ -56,7 +57,8 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, the whole `signoff run` and the hand-off views.
+- Closing the clock tree (283 ps of skew between clock gates and flops, R10's `axi_clk` trunk),
+  hold at FF, detailed routing, GDS, the whole `signoff run` and the hand-off views.
 - IR drop: `signoff run --only power,ir` on the placed database stops with "extraction found no
   routed net". It needs a routed database. The feed points are in `signoff/dmp.toml`. The own
   estimate (`make ir-estimate`, record `runs/ir-estimate.rst`) reads 8.5% on VDD, over the 3%
@@ -79,6 +81,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: model tests, `signoff` on the bench, coverage and mutants, the flow through global placement, signoff's early checks on it, placement and the floorplan and Vt checks |
 | `make place` | synthesis through detailed placement in `build/dmp/`, restarting from the stage whose inputs' content changed |
+| `make global_route` | the clock tree and global routing after placement |
 | `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
 | `make ir-estimate` | static drop estimate on the placed database, until the block is routed |

@@ -2031,7 +2031,7 @@ module dmp_tb;
     bit [255:0] p_main;
     bit [255:0] p_latency;
     int ids[4];
-    int chosen[4];
+    int chosen[6];
     int pos_mark;
     int latency;
     logic [31:0] value;
@@ -2077,7 +2077,9 @@ module dmp_tb;
         chosen[1] = 36;
         chosen[2] = $urandom % 64;
         chosen[3] = 63;
-        read_window_points(ids[lane], 4, chosen);
+        chosen[4] = 8 * (1 + round * 2) + 5;
+        chosen[5] = 8 * 5 + 1 + round * 2;
+        read_window_points(ids[lane], 6, chosen);
       end
     end
 

@@ -51,7 +51,7 @@ Closed:
 - The whole RTL at four lanes (`rtl/`), with macro wrappers and the project's macro models
   (`tb/macros/`).
 - The self-checking bench (`tb/dmp_tb.sv`): eleven runs, all passing. `signoff run --only
-  lock,design,bench,coverage,mutants` passes.
+  lock,design,bench,coverage,mutants` passes (27 of 30 mutants caught in the last draw).
 - Constraints for `func` and `shift` (`constraints/`), and the flow through detailed placement
   (`flow/`, `Makefile`) with scan swap and stitching by location.
 
@@ -64,9 +64,9 @@ Open:
   estimate (`make ir-estimate`, record `runs/ir-estimate.rst`) reads 8.5% on VDD, over the 3%
   limit, so the grid needs work before routing.
 - Mutant survivors that no test catches yet: a stuck bit 8 of the frame count (needs 256 frames),
-  a stuck rounding bit in lane 2's derotator (only odd products, which noiseless points never give),
-  lane 0's Q error term for level 5, a statistics window-start gate, and a pending-copy request
-  term. The write clock of a statistics macro inverted also survives, because forwarding covers
+  a stuck rounding bit in lane 2's derotator (only odd products, which noiseless points never give,
+  and then only through an LLR after its shift), a statistics window-start gate, and a
+  pending-copy request term. The write clock of a statistics macro inverted also survives, because forwarding covers
   every read within two cycles of a write.
 - The project's own checks for scan flush, skew and insertion delay, clock
   slew and the netlist stage count of the crossbar.

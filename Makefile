@@ -115,7 +115,7 @@ check-reset-x:
 
 # The patched RTL leaves a response bit without reset, which the check must see.
 check-reset-x-case:
-	rm -rf $(BUILD)/reset_x_case && mkdir -p $(BUILD)/reset_x_case && cp -r rtl $(BUILD)/reset_x_case/
+	rm -rf $(BUILD)/reset_x_case && mkdir -p $(BUILD)/reset_x_case $(LOGS) && cp -r rtl $(BUILD)/reset_x_case/
 	patch -s -d $(BUILD)/reset_x_case -p1 < tests/cases/reset_x_bad.patch
 	! scripts/check_reset_x.sh $(BUILD)/reset_x_case/rtl > $(LOGS)/check_reset_x_case.log 2>&1
 	grep -E '^FAIL axi_bresp' $(LOGS)/check_reset_x_case.log

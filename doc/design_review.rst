@@ -51,14 +51,15 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
      - serious
      - A profile-valid bit per subcarrier. While it is clear, ``eq_err`` is zero, the loop is held
        and the half-word is zero. No frames while neither subcarrier is valid.
-     - ``reset_core``: reset in mid-traffic, traffic with no switch, then a switch on one
+     - ``core_reset``: reset in mid-traffic, traffic with no switch, then a switch on one
        subcarrier
    * - R6
      - A synchronous reset behind a closed clock gate was lost with AXI idle and no symbols.
      - serious
      - The internal reset is ORed into the enable of every clock gate whose group holds reset
        registers.
-     - ``reset_core`` with traffic stopped and AXI idle, and the four-state reset simulation
+     - ``core_reset`` with traffic stopped and AXI idle, and the four-state reset check
+       (``make check-reset-x``)
    * - R7
      - Feeding the IR analysis over every M7 pin hid the drop. The statistics column draws 20 mW
        in a narrow strip, and one strap fed every 50 um dropped 8.4% there.
@@ -112,7 +113,7 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
      - minor
      - The core reports its acknowledge and its reset state together, and its acknowledge is
        not cleared while the request is up.
-     - ``reset_axi``: core reset in each cycle of a write's hand-off
+     - ``axi_reset``: core reset in each cycle of a write's hand-off
    * - R16
      - Refreshing a running leaf's profile cleared a locked loop, which could relock in another
        quadrant.
@@ -132,4 +133,4 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
      - serious
      - The pending set is locked from the commit's start to its last group. A request in that
        time is held and copied afterwards.
-     - ``switch``: a request in each cycle of the commit window
+     - ``switch_window``: requests from 12 cycles before to 15 cycles after a commit's start

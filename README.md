@@ -61,7 +61,7 @@ Open:
   hold at FF, detailed routing, GDS, the whole `signoff run` and the hand-off views.
 - IR drop: `signoff run --only power,ir` on the placed database stops with "extraction found no
   routed net". It needs a routed database. The feed points are in `signoff/dmp.toml`. The own
-  estimate (`make ir-estimate`, record `runs/ir-estimate.rst`) reads 8.5% on VDD, over the 3%
+  estimate (`make ir-estimate`, with its run record in `runs/`) reads 8.5% on VDD, over the 3%
   limit, so the grid needs work before routing.
 - Mutant survivors that no test catches yet: a stuck bit 8 of the frame count (needs 256 frames),
   a stuck rounding bit in lane 2's derotator (only odd products, which noiseless points never give,

@@ -12,7 +12,7 @@ LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow synth floorplan place cts global_route scan macros pins taps pdn global_place detail_place \
-	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate clean FORCE
+	check-floorplan check-floorplan-case power-sources picture check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate check-scan check-scan-case clean FORCE
 
 all: place
 
@@ -119,6 +119,18 @@ check-reset-x-case:
 	patch -s -d $(BUILD)/reset_x_case -p1 < tests/cases/reset_x_bad.patch
 	! scripts/check_reset_x.sh $(BUILD)/reset_x_case/rtl > $(LOGS)/check_reset_x_case.log 2>&1
 	grep -E '^FAIL axi_bresp' $(LOGS)/check_reset_x_case.log
+
+$(BUILD)/scan_netlist.v: $(BUILD)/detail_place.odb scripts/scan_flush.tcl
+	$(OPENROAD) scripts/scan_flush.tcl > $(LOGS)/scan_netlist.log 2>&1
+
+check-scan: $(BUILD)/scan_netlist.v
+	scripts/check_scan_flush.sh $(BUILD)/scan_netlist.v
+
+# A netlist with one scan input tied low must fail the flush.
+check-scan-case: $(BUILD)/scan_netlist.v
+	python3 tests/cases/break_scan_chain.py $< $(BUILD)/reports/scan_chains.tsv $(BUILD)/scan_netlist_broken.v
+	! scripts/check_scan_flush.sh $(BUILD)/scan_netlist_broken.v > $(LOGS)/check_scan_case.log 2>&1
+	grep -E '^FAIL chain 3' $(LOGS)/check_scan_case.log
 
 # Estimate only: signoff's ir needs a routed database.
 ir-estimate: $(BUILD)/detail_place.odb

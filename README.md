@@ -53,7 +53,9 @@ Closed:
 - The self-checking bench (`tb/dmp_tb.sv`): eleven runs, all passing. `signoff run --only
   lock,design,bench,coverage,mutants` passes (27 of 30 mutants caught in the last draw).
 - Constraints for `func` and `shift` (`constraints/`), and the flow through detailed placement
-  (`flow/`, `Makefile`) with scan swap and stitching by location.
+  (`flow/`, `Makefile`) with scan swap and stitching by location. All eight chains of the
+  placed netlist (1,576 or 1,577 flops on `clk`, 109 on `axi_clk`) shift 200 bits with the
+  expected length and inversion, and a netlist with one scan input tied low fails that check.
 
 Open:
 
@@ -68,7 +70,7 @@ Open:
   and then only through an LLR after its shift), a statistics window-start gate, and a
   pending-copy request term. The write clock of a statistics macro inverted also survives, because forwarding covers
   every read within two cycles of a write.
-- The project's own checks for scan flush, skew and insertion delay, clock
+- The project's own checks for skew and insertion delay, clock
   slew and the netlist stage count of the crossbar.
 
 ## Use
@@ -86,6 +88,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make power-sources` | feed points for the IR analysis from the power grid |
 | `make ir-estimate` | static drop estimate on the placed database, until the block is routed |
 | `make check-reset-x` | four-state Icarus reset check of the control outputs |
+| `make check-scan` | shifts 200 bits through each of the eight chains of the placed netlist (Icarus, about 5 minutes) |
 | `make picture` | the layout picture |
 
 Runs are recorded in `runs/`.

@@ -11,7 +11,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/setup.tcl flow/load.tcl
 
-.PHONY: all ci ci-flow signoff final-checks check-final-floorplan check-final-vt check-final-scan synth floorplan place clock_tree cts global_route detail_route final gds scan macros pins taps pdn global_place detail_place \
+.PHONY: all ci ci-flow signoff final-checks check-final-floorplan check-final-vt check-final-scan synth floorplan place clock_tree cts global_route detail_route eco final gds scan macros pins taps pdn global_place detail_place \
 	check-floorplan check-floorplan-case power-sources picture picture-routed check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate check-scan check-scan-case \
 	check-clocks check-clocks-case check-crossbar check-crossbar-case clean FORCE
 
@@ -51,11 +51,13 @@ CLOCK_TREE_INPUTS := $(COMMON) flow/clock_tree.tcl constraints/dmp_func.sdc $(BU
 CTS_INPUTS := $(COMMON) flow/cts.tcl constraints/dmp_func.sdc $(BUILD)/clock_tree.odb
 GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/detail_route.tcl $(BUILD)/global_route.odb
-FINAL_INPUTS := $(COMMON) flow/final.tcl $(BUILD)/detail_route.odb
+ECO_INPUTS := $(COMMON) flow/eco.tcl constraints/dmp_func.sdc $(BUILD)/detail_route.odb
+FINAL_INPUTS := $(COMMON) flow/final.tcl $(BUILD)/eco.odb
 $(eval $(call stamp,clock_tree,$(CLOCK_TREE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,global_route,$(GLOBAL_ROUTE_INPUTS)))
 $(eval $(call stamp,detail_route,$(DETAIL_ROUTE_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.md5
@@ -66,7 +68,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.md5
 $(BUILD)/%.odb: $(STAMPS)/%.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(or $(STAGE_SCRIPT_$*),flow/$*.tcl) > $(LOGS)/$*.log 2>&1 || { grep -v STA-1212 $(LOGS)/$*.log | tail -20; exit 1; }
-	@grep -E '^(FLOORPLAN|MACRO|SCAN|TAPS)' $(LOGS)/$*.log || true
+	@grep -E '^(FLOORPLAN|MACRO|SCAN|TAPS|ECO)' $(LOGS)/$*.log || true
 	@test -f $@
 
 STAGE_SCRIPT_scan := flow/scan_swap.tcl
@@ -84,6 +86,7 @@ clock_tree: $(BUILD)/clock_tree.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

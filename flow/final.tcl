@@ -1,5 +1,5 @@
 source flow/load.tcl
-open_stage detail_route
+open_stage eco
 
 # FILL
 # Every row is filled. Each flavour has its own implant, so each gets its own

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.16 -pitch 10.8 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
@@ -24,13 +24,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRIDS
-# Every macro has M4 rails, met by the core's M5 straps. The statistics
-# column and the LLR banks draw the most current in the narrowest area, so
-# their grids add M7 straps at a quarter of the core pitch.
-foreach {grid master_name} {stats fakeregfile_64x64 banks fakeram_256x64} {
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master_name -halo {2 2 2 2}
+# Every macro has M4 rails. The statistics column and the LLR banks draw the
+# most current in the narrowest area, so their grids meet the rails with M5
+# straps at 1.08 um and add M7 straps at a quarter of the core pitch. The M5
+# offset keeps every strap off the rail ends, and the statistics halo keeps the
+# cut ends of the core's M5 and M7 straps off its M6 straps. Otherwise pdngen
+# leaves those vias out.
+foreach {grid master_name halo} {stats fakeregfile_64x64 {1.5 1.08 1.5 1.08} banks fakeram_256x64 {2 2 2 2}} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master_name -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.2
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.816 -pitch 2.72 -offset 0.68
   add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 define_pdn_grid -name profile -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}

@@ -1,0 +1,108 @@
+source flow/load.tcl
+set_thread_count $route_threads
+open_stage detail_route {SS FF}
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+# PARASITICS OF THE ROUTED WIRES
+# One extraction serves both corners. The database is reopened from disk by
+# the next stage, so the extraction's own changes to it are never saved.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco_before.spef }
+
+proc report_slack {label} {
+  global report_dir
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set line [format "ECO %s setup %.1f ps, hold %.1f ps, TNS %.1f ps" $label $setup $hold [total_negative_slack -max]]
+  puts $line
+  set channel [open $report_dir/eco_slack.txt a]
+  puts $channel $line
+  close $channel
+  return [list $setup $hold]
+}
+file delete $report_dir/eco_slack.txt
+lassign [report_slack before] setup hold
+tee -file $report_dir/eco_before.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
+tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }
+
+# NOTHING TO MEND
+if {$setup >= 0 && $hold >= 0} {
+  puts "ECO no setup or hold miss on the routed wires: the database is kept"
+  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
+  file rename -force $build_dir/eco.odb.part $build_dir/eco.odb
+  exit
+}
+
+# CELLS BEFORE THE ECO
+# Only new and resized cells may move, so every placed cell is locked around
+# legalization, and its master and place are kept for comparison.
+set before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# WIRES OF CHANGED CELLS
+# A net with a new, resized or moved pin loses its detailed wires, and the
+# router takes it again from the incremental guides.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO [llength [dict keys $changed]] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_connect
+check_placement -verbose
+check_supplies
+
+# DETAILED ROUTING
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.txt
+save_stage eco
+
+# SLACK ON THE NEW WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco_after.spef }
+report_slack after
+tee -file $report_dir/eco_after.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
+tee -file $report_dir/eco_after.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }

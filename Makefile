@@ -51,7 +51,7 @@ CLOCK_TREE_INPUTS := $(COMMON) flow/clock_tree.tcl constraints/dmp_func.sdc $(BU
 CTS_INPUTS := $(COMMON) flow/cts.tcl constraints/dmp_func.sdc $(BUILD)/clock_tree.odb
 GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/detail_route.tcl $(BUILD)/global_route.odb
-ECO_INPUTS := $(COMMON) flow/eco.tcl constraints/dmp_func.sdc $(BUILD)/detail_route.odb
+ECO_INPUTS := $(COMMON) flow/eco.tcl flow/extract.tcl constraints/dmp_func.sdc $(BUILD)/detail_route.odb
 FINAL_INPUTS := $(COMMON) flow/final.tcl $(BUILD)/eco.odb
 $(eval $(call stamp,clock_tree,$(CLOCK_TREE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
@@ -166,21 +166,22 @@ check-scan-case: $(BUILD)/scan_netlist.v
 	! scripts/check_scan_flush.sh $(BUILD)/scan_netlist_broken.v > $(LOGS)/check_scan_case.log 2>&1
 	grep -E '^FAIL chain 3' $(LOGS)/check_scan_case.log
 
-# Clock arrivals in one session a corner. STAGE picks the database and SPEF
-# its parasitics.
+# Clock arrivals in one session a corner. STAGE picks the database, and the
+# routed stages read the ECO stage's extraction.
 CHECK_STAGE = $(or $(STAGE),final)
+CHECK_SPEF = $(if $(filter eco final,$(CHECK_STAGE)),SPEF=$(BUILD)/eco.spef)
 
 check-clocks: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
 	failed=0; for corner in SS FF; do \
-	  CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || failed=1; \
+	  CORNER=$$corner $(CHECK_SPEF) $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(CLOCK|NOTE|PASS|FAIL|Error)' $(LOGS)/check_clocks_$$corner.log; \
 	done; exit $$failed
 
 # A skew limit under the measured skew must fail the check.
 check-clocks-case: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
-	! CORNER=SS SKEW_LIMIT=1 $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_case.log 2>&1
+	! CORNER=SS SKEW_LIMIT=1 $(CHECK_SPEF) $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_case.log 2>&1
 	grep -E '^FAIL skew clk' $(LOGS)/check_clocks_case.log
 
 check-crossbar: $(BUILD)/$(CHECK_STAGE).odb

@@ -12,12 +12,13 @@ set block [ord::get_db_block]
 file mkdir $report_dir
 
 # PARASITICS OF THE ROUTED WIRES
-# One extraction serves both corners. The database is reopened from disk by
-# the next stage, so the extraction's own changes to it are never saved.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco_before.spef }
+# One extraction serves both corners.
+proc extract {stage spef} {
+  global build_dir
+  exec env STAGE=$stage SPEF=$spef openroad -no_init -exit flow/extract.tcl > $build_dir/logs/extract_$stage.log 2>@1
+  foreach corner {SS FF} { read_spef -corner $corner $spef }
+}
+extract detail_route $build_dir/eco_before.spef
 
 proc report_slack {label} {
   global report_dir
@@ -38,6 +39,7 @@ tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -gr
 # NOTHING TO MEND
 if {$setup >= 0 && $hold >= 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
+  file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
   file rename -force $build_dir/eco.odb.part $build_dir/eco.odb
   exit
@@ -100,9 +102,7 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 save_stage eco
 
 # SLACK ON THE NEW WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_after.spef
-foreach corner {SS FF} { read_spef -corner $corner $build_dir/eco_after.spef }
+extract eco $build_dir/eco.spef
 report_slack after
 tee -file $report_dir/eco_after.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_after.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }

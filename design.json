@@ -70,7 +70,8 @@
       "+test=both_resets +seed=3",
       "+test=stats",
       "+test=overflow",
-      "+test=regs"
+      "+test=regs",
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",

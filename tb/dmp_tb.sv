@@ -2445,17 +2445,24 @@ module dmp_tb;
     int replaced_frame[$];
     int winner[$];
     int first_committed = -1;
+    int read_leaf;
+    int word_index;
+    int resp_read;
+    logic [31:0] value;
 
     begin_run();
     learn_axi_parity();
     for (int k = 0; k < 3; k++) load_leaf(51 + k, random_profile(32));
     for (int k = 0; k < 7; k++) load_leaf(54 + k, random_profile(32));
+    load_leaf(5, random_profile(32));
+    load_leaf(9, random_profile(32));
+    load_leaf(63, random_profile(32));
     request_switch(0, 51);
     request_switch(1, 54);
     clk_step(80);
     gen_kind = '{GEN_RANDOM, GEN_RANDOM};
     gen_sigma = '{3.0, 3.0};
-    push_symbols(256 * 40);
+    push_symbols(256 * 50);
     sym_run = 1'b1;
     track_active = 1'b1;
     wait_index(100);
@@ -2490,6 +2497,36 @@ module dmp_tb;
       winner.push_back(56 + 2 * i);
       replaced_frame.push_back(frame);
       wait_index(256 * frame + 20);
+    end
+
+    // The copy of a request held by subcarrier 1's commit meets a profile read-back in the
+    // cycles around the end of the lock. Leaves 54 and 58 are read against leaves 9 and 5, so
+    // that a merged access would address leaf 63.
+    wait_index(256 * frame_current() + 60);
+    request_switch(1, 58);
+    for (int i = 0; i < 10; i++) begin
+      leaf = (i % 2 == 0) ? 54 : 58;
+      read_leaf = (leaf == 54) ? 9 : 5;
+      word_index = i % 8;
+      offset = i - 2;
+      frame = frame_current() + 1;
+      axi_acquire();
+      boundary = boundary_for(256 * frame, -offset);
+      fork
+        timed_write(boundary + offset, A_SWITCH0 + 16'd4, 32'(leaf), resp);
+        begin
+          wait_edge(boundary + offset - 4);
+          axi_read(A_PROFILE + 16'(32 * read_leaf + 4 * word_index), 1'b1, value, resp_read);
+        end
+      join
+      axi_release();
+      if (resp != OKAY) fail($sformatf("SWITCH1 write answered %s", resp_name(resp)));
+      requests.push_back('{boundary + offset, epoch, 1, leaf});
+      if (resp_read != OKAY || value != leaf_mem[read_leaf][32 * word_index +: 32])
+        fail($sformatf("leaf %0d word %0d read back beside the copy of leaf %0d: %s 0x%08x, expected 0x%08x",
+                       read_leaf, word_index, leaf, resp_name(resp_read), value,
+                       leaf_mem[read_leaf][32 * word_index +: 32]));
+      wait_edge(boundary + 40);
     end
 
     stim_q.delete();
@@ -2939,6 +2976,19 @@ module dmp_tb;
       start_window(0, 255, id);
       clk_step(3 * k);
     end
+
+    // the same on lanes 1 to 3, whose windows are restarted together
+    push_symbols(256 * 7);
+    for (int lane = 1; lane < 4; lane++) start_window(lane, 255, ids[lane]);
+    for (int k = 0; k < 4; k++) begin
+      clk_step(6 + 5 * k);
+      for (int lane = 1; lane < 4; lane++) start_window(lane, 30, ids[lane]);
+      for (int lane = 1; lane < 4; lane++) begin
+        wait_window_done(lane);
+        read_window_points(ids[lane], 5, chosen);
+        if (k < 3) start_window(lane, 255, id);
+      end
+    end
     wait_traffic_done(40);
 
     // a new window reads zero for points hit only in the previous one
@@ -3153,6 +3203,42 @@ module dmp_tb;
     check_standard();
   endtask
 
+  // FRAME COUNT PAST 256
+  task automatic test_frames();
+    begin_run();
+    load_leaf(33, random_profile(32));
+    load_leaf(34, random_profile(32));
+    request_switch(0, 33);
+    request_switch(1, 34);
+    clk_step(80);
+    gen_kind = '{GEN_RANDOM, GEN_RANDOM};
+    gen_sigma = '{3.0, 3.0};
+    push_symbols(256 * 258);
+    sym_run = 1'b1;
+    track_active = 1'b1;
+
+    // a leaf switch on each side of frame 256
+    wait_index(255 * 256 + 100);
+    rd_expect(A_FRAMES, 32'd256);
+    request_switch(1, 33);
+    wait_index(256 * 256 + 100);
+    rd_expect(A_FRAMES, 32'd257);
+    request_switch(0, 34);
+
+    wait_traffic_done(700);
+    track_active = 1'b0;
+    axi_acquire();
+    axi_release();
+    poll_active();
+    read_drops();
+    rd_expect(A_FRAMES, 32'd258);
+    rd_expect(A_ACTIVE0, 32'h0102_0122);
+    rd_expect(A_ACTIVE0 + 16'd4, 32'h0101_0121);
+
+    check_standard();
+    if (port_frame_first.size() != 258) fail($sformatf("%0d frames sent, 258 expected", port_frame_first.size()));
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3166,6 +3252,7 @@ module dmp_tb;
       "switch_window": watchdog_cycles = 25000;
       "both_resets": watchdog_cycles = 30000;
       "overflow": watchdog_cycles = 20000;
+      "frames": watchdog_cycles = 80000;
       default: watchdog_cycles = 15000;
     endcase
     build_sine();
@@ -3201,6 +3288,7 @@ module dmp_tb;
       "stats": test_stats();
       "overflow": test_overflow();
       "regs": test_regs();
+      "frames": test_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

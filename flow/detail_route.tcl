@@ -6,7 +6,11 @@ open_stage global_route
 # Signals stay on M2 to M7: M8 and M9 belong to the chip's grid. The guides
 # are the ones that the global route stage saved in the database.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+# The router stops after 12 passes. Past the fifth, run r2 kept 62 markers
+# for five passes, at up to 13 minutes a pass. Markers left at the end go to
+# the ECO stage and to sign-off.
+set route_passes 12
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1
 
 # ANTENNAS
 # The platform's technology LEF states no antenna rules, so this check has

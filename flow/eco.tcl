@@ -97,7 +97,8 @@ check_placement -verbose
 check_supplies
 
 # DETAILED ROUTING
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+set route_passes 12
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 save_stage eco
 

@@ -65,7 +65,8 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
        in a narrow strip, and one strap fed every 50 um dropped 8.4% there.
      - serious
      - Feed points where the chip's M8 straps cross the block's M7 straps at 20 um or less, as
-       the integration notes state. Denser M7 straps over the macro columns.
+       the integration notes state. Denser M7 straps over the macro columns, M5 straps at
+       1.08 um that meet the statistics macros' and banks' M4 rails, and core M5 straps at 2.7 um.
      - ``signoff`` ir with those sources from the first placed database on
    * - R8
      - The stage budget counted 850 ps of logic, ignoring the scan flop's clock-to-output and

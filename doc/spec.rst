@@ -498,8 +498,10 @@ Pins
    corner's x.
 
 Power grid
-   M1 and M2 rails, M5 and M6 straps and M7 straps, with the supply pins on M7. M8 and M9 are left
-   to the chip's grid. The IR analysis feeds the block where the chip's M8 straps, 20 um apart for
+   M1 and M2 rails, M5 straps at 2.7 um, M6 straps at 5.4 um and M7 straps at 10.8 um, with the
+   supply pins on M7. The statistics macros and the LLR banks get their own M5 straps at 1.08 um,
+   which meet the macros' M4 rails and join the core's M6, and M7 straps at 2.72 um. M8 and M9 are
+   left to the chip's grid. The IR analysis feeds the block where the chip's M8 straps, 20 um apart for
    each net, cross the block's M7 straps, and counts 6 mW for each 256x64 macro, 4 mW for the
    64x256 and 5 mW for each 64x64. The drop limit is 3% per rail.
 

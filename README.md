@@ -64,7 +64,7 @@ Closed:
   (`tests/cases/`).
 - The whole RTL at four lanes (`rtl/`), with macro wrappers and the project's macro models
   (`tb/macros/`), frozen at commit 8c72190.
-- The self-checking bench (`tb/dmp_tb.sv`): eleven runs, all passing. `signoff run --only
+- The self-checking bench (`tb/dmp_tb.sv`): twelve runs, all passing. `signoff run --only
   lock,design,bench,coverage,mutants` passes in CI. On r1's global-route netlist, sign-off's
   gatesim (22 of 22), equiv, rtl, structure, crossings, size, placement, macros and grid pass.
 - Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS
@@ -87,11 +87,14 @@ Open:
   first attempt left 215 places without M4 to M5 vias and was not kept.
 - The fill stage, the GDS stream and the final-database checks have run only on a trial
   database without detailed routes.
-- Mutant survivors that no test catches yet: a stuck bit 8 of the frame count (needs 256 frames),
-  a stuck rounding bit in lane 2's derotator (only odd products, which noiseless points never give,
-  and then only through an LLR after its shift), a statistics window-start gate, and a
-  pending-copy request term. The write clock of a statistics macro inverted also survives, because
-  forwarding covers every read within two cycles of a write.
+- Mutant survivors: sign-off's mutants check catches 28 of 30 and 20 of 20 (bars 26 and 14). The
+  two left are not seen at the ports. Bit 0 of lane 2's rounding sum held at 1 changes no result,
+  since `(v + 64) >>> 7` then differs only where `v + 65` is a multiple of 128, which needs an odd
+  `v`, whose bit 0 is already 1 (all 17-bit values were enumerated). The inverted write clock of
+  lane 3's statistics macro writes half a cycle early with the same address and data, and every
+  read of that word at the next edge takes the forwarded sum, or is an AXI read that comes only
+  once the window is done. The catch of subcarrier 1's missing copy request relies on one
+  collision cycle of the frozen RTL's timing, so an RTL change may need the sweep moved.
 - Setup paths that the repair left near zero: the statistics sums behind the macro reads and the
   phasor table's loop registers, whose SRAM clock depends on how far its buffer sits from the
   register tree.

@@ -55,6 +55,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The global routes are built again first, with the settings of the global
+# route stage: incremental routing on guides read from the database stopped
+# on pins with no segment (GRT-0703).
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 unset_dont_use $hold_cells

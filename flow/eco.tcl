@@ -107,7 +107,25 @@ check_supplies
 # Antennas are left to sign-off: check_antennas took over 20 minutes on the
 # routed block, and the platform's LEF states no antenna rule.
 set route_passes 12
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1
+# The router can stop on a pin with no access point (DRT-1231) of a net that
+# the ECO did not touch, as in run r3. That net loses its wires as well, and
+# the router starts again. The stage's log names the pin.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1} message]} break
+  set channel [open $build_dir/logs/eco.log]
+  set log [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 4 || ![llength $pins]} { error $message }
+  set pin_name [lindex $pins end]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
+  set net [[$inst findITerm $mterm_name] getNet]
+  puts "ECO $pin_name has no access point: [$net getName] is routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 save_stage eco
 
 # SLACK ON THE NEW WIRES

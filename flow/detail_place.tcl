@@ -14,8 +14,13 @@ set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_buffer -location [list $pin_x 2.0]
 
 # ELECTRICAL REPAIR
+# Case analysis also hides scan_en from repair_design, which left one buffer
+# driving all 11,264 scan enables in run r3 (a slew of 294 ns at sign-off).
+# The port is freed for this repair only, so that its net gets a tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR
 # Placement leaves weak drivers on long nets, so cells are sized and buffered

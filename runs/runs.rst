@@ -5,9 +5,9 @@ Runs of dmp
 Every run is in the ``func`` mode, with scan flops, 5% OCV and the locked uncertainty. Setup is read
 at SS (0.63 V, 100 C). Hold is read at SS up to run g1 and at SS and FF together from trial t1 on.
 Timing at placement uses placement-estimated parasitics and ideal clocks, and later stages their own
-estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Run r1 is the
-first full pass from a clean checkout. No run has finished detailed routing, so the DRC column gives
-the router's own markers where a run reached it.
+estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
+full passes from a clean checkout. The DRC column gives the router's own markers, and for run r3
+sign-off's DRC deck as well. Run r3's WNS and hold are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,25 @@ the router's own markers where a run reached it.
      - 77,571 synthesized, 86,707 placed
      - 290.52 x 181.44
      - first-full-pass
+   * - r2
+     - e4ffc4e, clean checkout
+     - detailed routing, stopped in pass 10
+     - -15.0 (global route)
+     - -0.050
+     - +8.3; 980 hold buffers
+     - 0
+     - 62 router markers from pass 5 on
+     - 77,571 synthesized, 86,707 placed
+     - 290.52 x 181.44
+     - second-full-pass
+   * - r3
+     - 115c17d to global route, then 02ea180, clean checkout
+     - GDS and the whole sign-off run (FAIL)
+     - -2.2 (sign-off, SS)
+     - -0.002
+     - -7.0 (sign-off, FF); 956 hold buffers
+     - 0
+     - 62 router markers; 8 DRC markers (M6.AUX.3)
+     - 77,571 synthesized, 86,678 placed
+     - 290.52 x 181.44
+     - second-full-pass

@@ -5,16 +5,16 @@ One instance takes two subcarriers (four symbol lanes) from the equalizer at 1 G
 and demaps them, returns the decision error to the equalizer, and delivers 24 soft bits per cycle
 to the FEC decoder through an interleaving crossbar and ping-pong buffers. It is one flat block in
 ASAP7 at 1.0 GHz with nine SRAM macros on an L-shaped outline. The design is **not signed off**.
-Its first full pass, run r1, rebuilt every stage from a clean checkout of commit 8c72190 with
-`make signoff` and reached detailed routing, which was still iterating when the session ended.
-No GDS and no whole sign-off run exist yet.
+Run r3 took it from a clean checkout to GDS and a whole `signoff run`, whose verdict is FAIL
+on routing, drc, lvs, slack, clocks and electrical, each listed with its figure in
+`signoff/pending`. Fixes for the routing, DRC, LVS and electrical failures are committed and
+not yet routed.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture shows the placed database of run p5 (commit 7905347) on M1: the L, the notch, the
-column of statistics macros, LLR banks 0 and 1 along the notch and banks 2 and 3 and the profile
-macro in the arm. Run r1 has the same floorplan. A routed picture needs a finished route
-(`make picture-routed`).
+The picture shows run r3's final database (M1 to M7): the L and its notch, the column of
+statistics macros, LLR banks 0 and 1 along the notch and banks 2 and 3 and the profile macro in
+the arm. `doc/layout_placed.png` shows the placed design of run p5.
 
 ## RTL freeze
 
@@ -26,34 +26,38 @@ report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures are from run r1 (commit 8c72190, clean checkout) up to global routing, and from the bench
-on the same RTL. Timing at global route uses the router's estimated parasitics, and the macros
-have typical-only views, so every timing figure is an estimate until sign-off extracts the routed
-wires.
+Figures are from run r3 (`runs/second-full-pass.rst`): a clean clone of commit 115c17d run to
+global routing, then continued at commit 02ea180 from detailed routing on, and its whole
+`signoff run` (`runs/signoff.csv`). The macros have typical-only views, so every path through
+them is an estimate.
 
-| target (specification) | measured | status |
+| target (specification) | measured (run r3) | status |
 |---|---|---|
-| core clock 1.0 GHz, setup at SS with OCV | WNS -14.2 ps, TNS -48 ps at global route (r1) | open: routing and sign-off not finished |
-| AXI clock 500 MHz | all `axi_clk` paths met at global route (r1) | open: as above |
-| hold at SS and FF, 8 ps uncertainty | +7.9 ps worst over both corners at global route (r1), 989 hold buffers | open: as above |
-| modes `func` and `shift` | both SDCs pass signoff's sdc, constrained and exceptions on r1's global-route database (`--early`) | open: timing with extracted parasitics not run |
-| port budgets (equalizer, decoder, AXI) | in the SDCs, counted from the mean clock arrival of the built tree | open: as above |
-| throughput 24 LLRs per cycle | 24.00 (`FIGURE llrs_per_cycle`, workload run) | met on RTL; gate-level bench passes on r1's netlist |
-| carrier loop latency at most 12 cycles | 9 (`FIGURE loop_latency_cycles`, measured at the ports) | met on RTL |
-| crossbar latency at most 3 cycles | 3, by an assertion in every bench run and by the register-stage count of r1's netlist | met |
-| L outline, 1.6:1 box, 30% notch, 46% start | die 290.52 x 181.44 um, notch from (145.26, 72.36); 46.0% at the floorplan, 49.6% at global route (r1) | met |
-| pin edges | floorplan check passes (r1, global route) | met |
-| signals on M1 to M7 | global route on M2 to M7 with no overflow (r1); detailed routing left 300 to 800 markers at the notch's LLR pins | open |
-| `axi_clk` trunk matched to `clk` (R10) | mean insertion +5.3 ps at SS and +2.0 ps at FF against `clk` (r1, global route) | met at global route |
-| SLVT at most 32% of cells | 16.7% of 86,705 cells (r1, global route) | met |
-| static IR drop 3% per rail | estimate at sign-off's feed points 5.3% (VDD) and 5.8% (VSS) at a uniform activity of 0.2, 3.4% and 3.3% at 0.1; signoff's ir needs a routed database | open, over the limit |
-| about 50,000 cells (estimate) | 77,571 synthesized, 72,298 without buffers; 11,145 flops | recorded |
+| core clock 1.0 GHz, setup at SS with OCV | WNS -2.2 ps on 1 of 23,264 endpoints (sign-off, extracted) | open, in `signoff/pending` |
+| AXI clock 500 MHz | all `axi_clk` paths met | met |
+| hold at SS and FF, 8 ps uncertainty | -7.0 ps at FF on 1 endpoint (a statistics scan input); 956 hold buffers | open, in `signoff/pending` |
+| modes `func` and `shift` | both timed at SS, TT and FF; sdc, constrained, exceptions and corners pass | met |
+| port budgets (equalizer, decoder, AXI) | in the SDCs, counted from the mean clock arrival; 39 of 490 port registers of `clk` over sign-off's 50 ps port skew at SS (worst 58.9 ps) | open, in `signoff/pending` |
+| throughput 24 LLRs per cycle | 24 (`FIGURE llrs_per_cycle`, workload run); gatesim 24 of 24 on both netlists | met |
+| carrier loop latency at most 12 cycles | 9 (`FIGURE loop_latency_cycles`, at the ports) | met |
+| crossbar latency at most 3 cycles | 3, by an assertion in every bench run and by the register-stage count of the final netlist | met |
+| L outline, 1.6:1 box, 30% notch, 46% start | die 290.52 x 181.44 um, notch from (145.26, 72.36); 46.0% at the floorplan, 49.5% of the L on the final database | met |
+| pin edges | floorplan check passes on the final database | met |
+| signals on M1 to M7 | routed on M2 to M7, 580 mm and 910,128 vias; 62 shorts on M6 at the notch's south-edge LLR pins, 8 DRC markers there, 1 LVS short | open, fix committed (M6 straps lowered) |
+| `axi_clk` trunk matched to `clk` (R10) | mean insertion +37.4 ps at SS and +18.1 ps at FF behind `clk`, extracted (+5.3 and +2.0 by the global-route estimate) | open: the trunk is sized on estimates |
+| clock slew | 164.5 ps at TT on 41 pins behind one statistics clock gate, against sign-off's 60 ps | open, in `signoff/pending` |
+| slew, capacitance, fanout | 11,374 scan enable pins over 320 ps: one buffer drove all of `scan_en` | open, fix committed (tree at placement) |
+| SLVT at most 32% of cells | 16.7% of 86,676 cells | met |
+| static IR drop 3% per rail | 1.58% (11.0 mV), sign-off's ir at the chip's M8 feed points with the workload's power (124 mW) | met |
+| full scan, eight chains | 1,576 or 1,577 flops on each `clk` chain, 109 on `axi_clk`; 200 bits shift through all eight on the final netlist | met |
+| about 50,000 cells (estimate) | 77,571 synthesized, 72,296 without buffers and ties; 11,145 flops | recorded |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
 specification's 24 LLRs per cycle and nine macros, so the lane parameter stays at 4. The
 specification sets no limit on clock skew or insertion delay; `make check-clocks` reports them
-(r1 at global route: `clk` 396 ps mean insertion and 140 ps skew at SS, 231 ps and 104 ps at FF).
+(run r3, extracted: `clk` 344.6 ps mean insertion and 138.0 ps skew at SS, 204.6 ps and 99.8 ps
+at FF).
 
 ## What is closed and what is open
 
@@ -65,28 +69,37 @@ Closed:
 - The whole RTL at four lanes (`rtl/`), with macro wrappers and the project's macro models
   (`tb/macros/`), frozen at commit 8c72190.
 - The self-checking bench (`tb/dmp_tb.sv`): twelve runs, all passing. `signoff run --only
-  lock,design,bench,coverage,mutants` passes in CI. On r1's global-route netlist, sign-off's
-  gatesim (22 of 22), equiv, rtl, structure, crossings, size, placement, macros and grid pass.
+  lock,design,bench,coverage,mutants` passes in CI. On run r3's netlists sign-off's gatesim (24
+  of 24), equiv, rtl, structure and crossings pass.
 - Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS
-  (`flow/`, `Makefile`): scan swap and stitching by location, the clock tree with the SRAM clock
-  pins on the register tree and the `axi_clk` trunk, repair at SS and FF, global routing with
-  repair, detailed routing, fill, DEF, netlist and the GDS stream, and `make signoff`.
+  (`flow/`, `Makefile`): scan swap and stitching by location, the power grid, the clock tree
+  with the SRAM clock pins on the register tree and the `axi_clk` trunk, repair at SS and FF,
+  global routing with repair, detailed routing (at most 12 passes), an ECO stage on the routed
+  wires, fill, DEF, netlist and the GDS stream, and `make signoff`.
 - The project's own checks, each seen to fail on a bad input: floorplan, SLVT share, four-state
   reset, scan flush, clock insertion and skew at SS and FF (`make check-clocks`), and the
-  crossbar's register stages on the netlist (`make check-crossbar`).
+  crossbar's register stages on the netlist (`make check-crossbar`). All ran on run r3's final
+  database and passed.
+- IR drop (R7): sign-off's ir reads 1.58% on run r3 with the denser grid (core M5 straps at
+  2.7 um, M5 straps at 1.08 um over the statistics macros and banks).
 
 Open:
 
-- Routing, GDS and the whole `signoff run`: run r1's detailed route kept 300 to 800 markers, all
-  but one between wires into the LLR pins and the notch obstruction, which began flush with the
-  pins. The obstructions now stand 0.1 um off the notch's edges; no route has been run with that
-  change. `signoff/pending` is not written, since no whole run has given its list of failures.
-- IR drop (R7): the estimate is over 3% at both activities. Most of the drop is in the M7
-  current between feed points and at the statistics macros, whose M4 rails reach the grid only
-  through the core's M5 straps. Denser M5 and M6 straps in the macro grids are the next step; a
-  first attempt left 215 places without M4 to M5 vias and was not kept.
-- The fill stage, the GDS stream and the final-database checks have run only on a trial
-  database without detailed routes.
+- The whole `signoff run` of run r3 failed (`signoff/pending`, `runs/second-full-pass.rst`):
+  - routing, drc and lvs: 62 shorts on M6 where the router reached the `llr_data[127:64]` pins
+    through V5 next to a VDD strap. The M6 straps now stand 0.94 um lower; not yet routed.
+  - electrical: `scan_en` drove 11,264 pins from one buffer, because case analysis hid it from
+    repair. The placement stage now builds its tree; not yet routed.
+  - slack: -2.2 ps setup at SS and -7.0 ps hold at FF, one endpoint each. The ECO stage found
+    them and stopped in its detailed route on a pin without access point (DRT-1231). It now
+    reroutes that pin's net and starts again, a path that has not yet run.
+  - clocks: port skew of `clk` up to 58.9 ps against 50 ps, and 164.5 ps of clock slew at TT
+    behind one statistics clock gate. Not yet addressed.
+- The `axi_clk` trunk runs 37 ps behind `clk` at SS on extracted wires, against 5 ps by the
+  estimate that sized it (R10).
+- The routed database of run r3 was carried to the final stage unchanged after the ECO stage
+  failed, and its `check_antennas` was ended from a debugger after 35 minutes on the scan enable
+  net; both are recorded in `runs/second-full-pass.rst`.
 - Mutant survivors: sign-off's mutants check catches 28 of 30 and 20 of 20 (bars 26 and 14). The
   two left are not seen at the ports. Bit 0 of lane 2's rounding sum held at 1 changes no result,
   since `(v + 64) >>> 7` then differs only where `v + 65` is a multiple of 128, which needs an odd
@@ -110,14 +123,14 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: model tests, `signoff` on the bench, coverage and mutants, the flow through global placement, signoff's early checks on it, placement and the floorplan and Vt checks |
 | `make place` | synthesis through detailed placement in `build/dmp/`, restarting from the stage whose inputs' content changed |
 | `make global_route` | the clock tree and global routing after placement |
-| `make gds` | detailed routing, fill, DEF, netlist and the GDS stream |
+| `make gds` | detailed routing, the ECO stage, fill, DEF, netlist and the GDS stream |
 | `make signoff` | every stage from a clean build to GDS, the own checks on the final database and the whole `signoff run` |
 | `make check-clocks`, `make check-crossbar` | insertion delay and skew of both trees at SS and FF; the crossbar's register stages |
 | `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
-| `make ir-estimate` | static drop estimate on the placed database, until the block is routed |
+| `make ir-estimate` | static drop estimate on the placed database (sign-off's ir needs routed wires) |
 | `make check-reset-x` | four-state Icarus reset check of the control outputs |
 | `make check-scan` | shifts 200 bits through each of the eight chains of the placed netlist (Icarus, about 5 minutes) |
-| `make picture` | the layout picture |
+| `make picture`, `make picture-routed` | the placed and the routed layout pictures |
 
 Runs are recorded in `runs/`.

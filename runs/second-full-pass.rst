@@ -152,7 +152,9 @@ Sign-off
    The run was started by ``make signoff``, whose own process was ended by mistake while the
    sign-off run was in its DRC; the sign-off run went on to its verdict, and
    ``runs/signoff.csv`` is its record. Every failure stands in ``signoff/pending`` with its
-   figure. The verdict was FAIL because the list was written after the run.
+   figure. The verdict was FAIL because the list was written after the run. With the list in
+   place, ``signoff run --only slack,clocks,electrical,lvs`` on the same database read OPEN for
+   all four; routing and drc were not run again.
 
 Fixes committed for the next run
    The core's M6 straps stand 0.94 um lower (the 62 shorts, the 8 DRC bends and the LVS short);

@@ -87,3 +87,11 @@ min = 24.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: the bounding box of the L, 290.52 x 181.44 um.
+
+[[goal]]
+figure = "die_area_um2"
+min = 52711.0
+max = 52712.0

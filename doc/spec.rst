@@ -475,7 +475,8 @@ Sizing
    area. At the synthesis of record the cells take 11,098 um2 after the scan swap and the macros
    5,301 um2, so the L needs 35,650 um2 and the box 50,930 um2. Rounded to the row and site grid
    with a 1.08 um core margin, the die is 290.52 x 181.44 um and the notch starts at
-   (145.26, 72.36). Scan, hold buffers at the macro inputs, the clock tree and repair are
+   (145.26, 72.36). These values were fixed at RTL freeze and are stated in the floorplan
+   script, so a later netlist changes the start utilization but never the outline. Scan, hold buffers at the macro inputs, the clock tree and repair are
    expected to take the final figure to about 55%, so every macro pin face keeps a channel of at
    least 6 um.
 

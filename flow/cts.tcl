@@ -48,6 +48,12 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+
+# HOLD IN SHIFT
+# The shift mode holds scan_en at 1, so its scan paths are timed only there.
+read_constraints $sdc_shift
+repair_timing -hold -hold_margin 10
+read_constraints $sdc_func
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

@@ -66,6 +66,12 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+
+# HOLD IN SHIFT
+# The shift mode holds scan_en at 1, so its scan paths are timed only there.
+read_constraints $sdc_shift
+repair_timing -hold -hold_margin 5
+read_constraints $sdc_func
 set_dont_use $hold_cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -119,7 +125,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 4 || ![llength $pins]} { error $message }
   set pin_name [lindex $pins end]
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
   if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
   set net [[$inst findITerm $mterm_name] getNet]
   puts "ECO $pin_name has no access point: [$net getName] is routed again"

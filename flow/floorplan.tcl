@@ -22,32 +22,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# OUTLINE SIZE
-# The die is a box of 1.6:1 less a northeast notch of half its width and 60%
-# of its height. The core keeps a margin from the die and from the notch, and
-# the L of the core holds the cells. Edges fall on a 0.54 um grid, which is two
-# rows and ten sites.
-set utilization 0.46
-set grid 0.54
+# OUTLINE
+# The die and its notch were fixed at RTL freeze. The specification derives
+# them from the netlist of that time, so a later netlist never moves the L.
+set width 290.52
+set height 181.44
+set notch_x 145.26
+set notch_y 72.36
 set margin 1.08
-proc snap {value} {
-  global grid
-  return [expr {$grid * round($value / $grid)}]
-}
-proc core_l_area {width height notch_x notch_y} {
-  global margin
-  return [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y + $margin)}]
-}
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set height [snap [expr {sqrt($needed / 0.7 / 1.6)}]]
-while 1 {
-  set width [snap [expr {1.6 * $height}]]
-  set notch_x [snap [expr {0.5 * $width}]]
-  set notch_y [snap [expr {0.4 * $height}]]
-  set l_area [core_l_area $width $height $notch_x $notch_y]
-  if {$l_area >= $needed} break
-  set height [expr {$height + $grid}]
-}
+set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y + $margin)}]
 puts [format "FLOORPLAN die %.2f x %.2f um, notch from (%.2f, %.2f), core L area %.0f um2" $width $height $notch_x $notch_y $l_area]
 puts [format "FLOORPLAN cells after scan %.0f um2, macros %.0f um2, start utilization %.1f%%" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]

@@ -129,6 +129,74 @@ foreach bterm [$block getBTerms] {
 }
 report "pin sides" $problems
 
+# STRAP KEEP-OUT
+# Supply shapes on a pin's layer and the layer above stand clear of the pin by
+# that layer's spacing to wide metal, its minimum width and one pitch, room for
+# the router's wire or via pad beside the strap: 0.072 + 0.024 + 0.048 =
+# 0.144 um on M4 and M5, 0.072 + 0.032 + 0.064 = 0.168 um on M6. M3 has no
+# wide-metal rule and needs 0.072 um.
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      set strap_width [expr {min([$box getDX], [$box getDY])}]
+      set needed [expr {[$layer getSpacing $strap_width] + [$layer getWidth] + [$layer getPitch]}]
+      dict lappend straps [$layer getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $needed \
+        [$layer getName] "[$net getName] [$layer getName] [string tolower [$box getWireShapeType]]"]
+    }
+  }
+}
+
+set problems {}
+if {![dict size $straps]} { lappend problems "no supply straps in the database" }
+set nearest {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin_name [$bterm getName]
+  set worst {}
+  foreach bpin [$bterm getBPins] {
+    foreach pin [$bpin getBoxes] {
+      set pin_layer [$pin getTechLayer]
+      lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] px0 py0 px1 py1
+      foreach level [list [$pin_layer getRoutingLevel] [expr {[$pin_layer getRoutingLevel] + 1}]] {
+        if {![dict exists $straps $level]} continue
+        foreach strap [dict get $straps $level] {
+          lassign $strap sx0 sy0 sx1 sy1 needed strap_layer strap_name
+          set dx [expr {max($sx0 - $px1, $px0 - $sx1)}]
+          set dy [expr {max($sy0 - $py1, $py0 - $sy1)}]
+          # Overlapping shapes give the negative depth of the overlap.
+          if {$dx < 0 && $dy < 0} {
+            set distance [expr {max($dx, $dy)}]
+          } else {
+            set distance [expr {hypot(max($dx, 0), max($dy, 0))}]
+          }
+          if {![dict exists $nearest $strap_layer] || $distance < [lindex [dict get $nearest $strap_layer] 0]} {
+            dict set nearest $strap_layer [list $distance $pin_name]
+          }
+          set slack [expr {$distance - $needed}]
+          if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack $distance $needed [$pin_layer getName] $strap_name [list $sx0 $sy0 $sx1 $sy1]]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $worst] || [lindex $worst 0] >= 0} continue
+  lassign $worst slack distance needed pin_layer strap_name box
+  set gap [expr {$distance < 0 ? [format "overlap by %.3f um" [microns [expr {-$distance}]]] : [format "are %.3f um apart" [microns $distance]]}]
+  lappend problems [list $slack $pin_name [format "%s on %s and %s (%.3f %.3f %.3f %.3f) %s, %.3f um needed" \
+    $pin_name $pin_layer $strap_name {*}[lmap value $box {microns $value}] $gap [microns $needed]]]
+}
+set problems [lmap problem [lsort -real -index 0 [lsort -dictionary -index 1 $problems]] {lindex $problem 2}]
+set figures [lmap layer [lsort [dict keys $nearest]] {
+  lassign [dict get $nearest $layer] distance pin_name
+  format "%s %.3f um at %s" $layer [microns $distance] $pin_name
+}]
+report "strap keep-out" $problems " (nearest [join $figures {, }])"
+
 # MACRO ORIENTATION
 set problems {}
 set macros {}

@@ -1,5 +1,6 @@
-# Bank 0 moved into the notch, a statistics macro turned upside down and an
-# equalizer pin moved to the north edge.
+# Bank 0 moved into the notch, a statistics macro turned upside down, an
+# equalizer pin moved to the north edge and the top core M6 VDD strap raised
+# into the LLR pins on the notch's south edge.
 set block [ord::get_db_block]
 lassign [outline] width height notch_x notch_y margin
 foreach inst [$block getInsts] {
@@ -14,3 +15,18 @@ foreach inst [$block getInsts] {
   }
 }
 place_pin -pin_name {eq_sym_data[5]} -layer M5 -location [list 20.0 $height] -force_to_die_boundary
+
+# Run r3's grid left this strap's north edge 0.045 um over the pins' south end.
+set pin_bottom [[[lindex [[$block findBTerm {llr_data[64]}] getBPins] 0] getBBox] yMin]
+set top_strap {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "STRIPE"} continue
+    if {[$box yMax] > $pin_bottom || [$box xMax] < [dbu $notch_x]} continue
+    if {![llength $top_strap] || [$box yMax] > [[lindex $top_strap 1] yMax]} { set top_strap [list $swire $box] }
+  }
+}
+lassign $top_strap swire box
+set rise [expr {$pin_bottom + [dbu 0.045] - [$box yMax]}]
+odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $rise}] [$box xMax] [expr {[$box yMax] + $rise}] STRIPE
+odb::dbSBox_destroy $box

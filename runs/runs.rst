@@ -6,7 +6,8 @@ Every run is in the ``func`` mode, with scan flops, 5% OCV and the locked uncert
 at SS (0.63 V, 100 C). Hold is read at SS up to run g1 and at SS and FF together from trial t1 on.
 Timing at placement uses placement-estimated parasitics and ideal clocks, and later stages their own
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
-full passes from a clean checkout. The DRC column gives the router's own markers, and for run r3
+full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
+placed databases of runs r3 and r4. The DRC column gives the router's own markers, and for run r3
 sign-off's DRC deck as well. Run r3's WNS and hold are sign-off's, with extracted parasitics.
 
 .. list-table::
@@ -144,3 +145,14 @@ sign-off's DRC deck as well. Run r3's WNS and hold are sign-off's, with extracte
      - 77,571 synthesized, 86,678 placed
      - 290.52 x 181.44
      - second-full-pass
+   * - c1
+     - e4dfafc on the placement of runs r3 and r4
+     - floorplan check on detailed placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - strap keep-out FAIL on r3 (M6 strap over 63 LLR pins by 0.045 um), PASS on r4 (0.895 um)
+     - as runs r3 and r4
+     - 290.52 x 181.44
+     - strap-keepout

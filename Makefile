@@ -13,7 +13,7 @@ COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow signoff final-checks check-final-floorplan check-final-vt check-final-scan synth floorplan place clock_tree cts global_route detail_route eco final gds scan macros pins taps pdn global_place detail_place \
 	check-floorplan check-floorplan-case power-sources picture picture-routed check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate check-scan check-scan-case \
-	check-clocks check-clocks-case check-crossbar check-crossbar-case clean FORCE
+	check-clocks check-clocks-case check-crossbar check-crossbar-case clean release FORCE
 
 all: place
 
@@ -179,11 +179,14 @@ check-clocks: $(BUILD)/$(CHECK_STAGE).odb
 	  grep -E '^(CLOCK|NOTE|PASS|FAIL|Error)' $(LOGS)/check_clocks_$$corner.log; \
 	done; exit $$failed
 
-# A skew limit under the measured skew must fail the check.
+# A skew limit under the measured skew, and an offset limit under the measured
+# offset, must each fail the check.
 check-clocks-case: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
 	! CORNER=SS SKEW_LIMIT=1 $(CHECK_SPEF) $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_case.log 2>&1
 	grep -E '^FAIL skew clk' $(LOGS)/check_clocks_case.log
+	! CORNER=SS OFFSET_LIMIT=0.05 $(CHECK_SPEF) $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/check_clocks_offset_case.log 2>&1
+	grep -E '^FAIL axi_clk offset' $(LOGS)/check_clocks_offset_case.log
 
 check-crossbar: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
@@ -233,3 +236,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) -k final-checks 2>&1 | tee $(LOGS)/final_checks.log || status=1; \
 	signoff run signoff/dmp.toml -j 8 --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status
+
+# The release bars on the same database: every open item fails.
+release: $(BUILD)/final.gds
+	signoff run signoff/dmp.toml -j 8 --release --out build/signoff-release 2>&1 | tee $(LOGS)/release.log

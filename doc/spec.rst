@@ -432,6 +432,39 @@ Modes
    by location, eight of them, chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``. Chains never mix
    clocks. Every clock gate takes ``scan_en`` as its test enable.
 
+Clock trees
+   ``clk`` reaches 11,045 registers, 114 clock gates and the nine macros, and ``axi_clk`` reaches
+   109 registers and 4 clock gates. Both trees are built from the placed design in the clock tree
+   stage, and sign-off holds them to 60 ps of clock-pin slew at TT and, for ``clk``, the port
+   registers to 50 ps (5% of the period) of the mean arrival at every corner. The trees are built
+   as follows.
+
+   - Each clock port on the south edge gets a buffer at the core's edge, which drives the wire to
+     the tree's root at the centre of the sinks.
+   - The tree builder makes H-trees with sink clustering and puts a repeater every 40 um on their
+     branches, because the lane stripes run the width of the die. Below each clock gate it builds
+     a tree of its own.
+   - Every clock net with a pin over 45 ps at SS on placement estimates gets a stronger driver, up
+     to ``BUFx16f``, and after that a copy of its driver, on the same input, that takes the far half
+     of its sinks. A copy keeps the sinks at their depth in the tree. The 45 ps at SS leaves room for
+     the routed wires at TT, where slews were about three quarters of those at SS in run r3.
+   - Every net that drives registers is a group. A group more than 10 ps ahead of its clock's mean
+     arrival gets ``BUFx4`` delay buffers, about 12 ps each at SS, in front of its driver. The
+     builder balances the gated subtrees against the rest only coarsely, and the groups of ``clk``
+     spread over 120 ps before this step.
+   - The macros' clock pins are kept out of the builder, which gives macros a tree of their own and
+     clocked them 250 ps ahead of their registers. Each macro then hangs on the nearest pin of the
+     ungated tree that arrives at least 60 ps ahead of the registers' mean, through a ``BUFx12f``
+     beside that pin, ``BUFx4`` delay buffers and a ``BUFx16f`` at the macro. Its clock arrives 20 to
+     30 ps ahead of the mean, which its read paths use, since the paths into the macros are short.
+   - ``axi_clk`` gets a trunk of ``BUFx4`` buffers at its port, sized in the tree repair stage so
+     that its mean insertion matches that of ``clk`` at SS on placement estimates. Those estimates
+     put ``axi_clk`` 48 ps early against the extracted wires of run r3, so the ECO stage resizes
+     the trunk on extracted parasitics, taking buffers out or adding them until the offset at SS is
+     nearest zero. ``axi_clk``'s mean insertion must lie within 20 ps of that of ``clk`` at SS and
+     at FF, either way, which ``make check-clocks`` enforces. Within that offset the handshake
+     between the clocks is repaired for hold with a few buffers at most.
+
 Memories
 ========
 

@@ -23,83 +23,254 @@ puts "CTS parked [llength $sram_clock_pins] SRAM clock pins"
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M5.
 set_wire_rc -clock -layer M5
+# The lane stripes run the width of the die, so branches get a repeater
+# every 40 um.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -distance_between_buffers 40
 
-# REGISTER TREE TAPS
-# Leaves are the nets below clk's own buffers, short of any clock gate, that
-# clock registers. Each SRAM gets a buffer of its own at its clock pin, fed
-# from the net above the nearest leaf. A leaf itself was too weak for the
-# wire to the macro, and clocked the SRAM 180 ps after its registers.
-proc register_tree {root} {
-  set parents {}
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^BUF} [$master getName]]} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-            dict set parents [[$out getNet] getName] $net
-          }
-        }
-      } elseif {[regexp {^SDFH|^DFF} [$master getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} { lappend leaves $net }
-  }
-  set taps {}
-  foreach leaf $leaves {
-    if {[dict exists $parents [$leaf getName]]} {
-      set tap [dict get $parents [$leaf getName]]
-      if {$tap ni $taps} { lappend taps $tap }
-    }
-  }
-  return $taps
+# ROOT WIRES
+# The ports sit on the south edge, far from the root buffers that the builder
+# puts at the centre of the sinks, so each port gets a buffer of its own.
+foreach port {clk axi_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list [microns $x] [microns $y]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
 }
 
-proc net_driver {net} {
+# ARRIVALS
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} { return "" }
+  return [expr {([$early arrival] + [$late arrival]) * 0.5e12}]
+}
+
+proc mean_register_arrival {clock} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
   }
   return NULL
 }
 
-set taps [register_tree [$block findNet clk]]
-puts "CTS clk register tree has [llength $taps] nets above its leaves"
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Nets of a tree above its clock gates, with the input pins that they drive.
+proc ungated_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend nets $out }
+    }
+  }
+  return $found
+}
+
+# CLOCK SLEW
+# The builder leaves long branches and scattered leaves: after it, 180 clock
+# pins were over 60 ps at SS. A net with a pin over 45 ps gets a stronger
+# driver, and once at the strongest, a copy of its driver on the same input
+# takes the far half of the sinks. A copy keeps the sinks' depth in the tree,
+# where a buffer in front of them made them 100 ps late. 45 ps at SS on placement estimates keeps TT under 60 ps once
+# routed.
+set slew_limit 45.0
+set split_index 0
+proc slow_clock_nets {limit} {
+  global block
+  sta::worst_slack_cmd max
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach round {1 2 3 4 5 6 7 8} {
+  set nets [slow_clock_nets $slew_limit]
+  puts "CTS slew round $round: [llength $nets] clock nets with a pin over $slew_limit ps"
+  if {![llength $nets]} break
+  foreach net $nets {
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUF} $master]} continue
+      if {[dict exists $stronger $master]} {
+        replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
+        continue
+      }
+      lassign [$inst getLocation] origin_x origin_y
+    } else {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far { set sum_x [expr {$sum_x + [lindex $sink 2]}]; set sum_y [expr {$sum_y + [lindex $sink 3]}] }
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_clone_$split_index]
+    set clone_net [odb::dbNet_create $block clock_clone_net_$split_index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $far {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr split_index
+  }
+  estimate_parasitics -placement
+}
+
+# LEAF BALANCE
+# The builder balances gated subtrees against the rest only coarsely: after
+# it, the groups of clk's registers spread over 120 ps. Every net that drives
+# registers is a group. A group more than 10 ps ahead of the clock's mean gets
+# delay buffers in front of its driver, about 12 ps each at SS.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_index 0
+foreach round {1 2} {
+  foreach clock {clk axi_clk} {
+    sta::worst_slack_cmd max
+    set groups [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [clock_arrival $pin]
+      if {$arrival eq ""} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend groups [$net getName] $arrival
+    }
+    set sum 0.0
+    set count 0
+    dict for {name arrivals} $groups {
+      foreach arrival $arrivals { set sum [expr {$sum + $arrival}]; incr count }
+    }
+    set mean [expr {$sum / $count}]
+    set delayed 0
+    dict for {name arrivals} $groups {
+      set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set buffers [expr {min(4, int(($mean - 10.0 - $group_mean) / 12.0 + 0.5))}]
+      if {$buffers < 1} continue
+      set driver [driver_iterm [$block findNet $name]]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      for {set i 0} {$i < $buffers} {incr i} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [[$inst findITerm A] getName]] \
+          -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$delay_index -net_name clock_delay_net_$delay_index
+        incr delay_index
+      }
+      incr delayed
+    }
+    puts [format "CTS balance round %d %s: mean %.1f ps, %d groups delayed" $round $clock $mean $delayed]
+  }
+  estimate_parasitics -placement
+}
+
+# SRAM TAPS
+# Each SRAM hangs on the nearest pin of clk's tree above the clock gates that
+# arrives at least 60 ps before the registers' mean. A buffer beside that pin
+# drives the wire to the macro, and delay buffers at the macro bring its clock
+# to 20 ps ahead of the mean, which its read paths need.
+set mean [mean_register_arrival clk]
+set tap_pins {}
+foreach net [ungated_nets [$block findNet clk]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set arrival [clock_arrival [get_pins [$iterm getName]]]
+    if {$arrival eq "" || $arrival > $mean - 60.0} continue
+    lappend tap_pins [list $net $iterm]
+  }
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sram_index 0
 foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
   set pins [lmap iterm $sram_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e30
-  foreach net $taps {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getLocation] x y
+  foreach tap $tap_pins {
+    lassign $tap net iterm
+    lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $tap
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
-  set net [odb::dbNet_create $block sram_clock_$sram_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins { $iterm connect $net }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "CTS [$inst getName] clocked from [$best getName] through [$buffer getName], [format %.1f [microns $best_distance]] um from its driver"
+  lassign $best tap_net tap_iterm
+  lassign [$tap_iterm getAvgXY] found tap_x tap_y
+  set tap_buffer [odb::dbInst_create $block $sram_buffer_master sram_tap_$sram_index]
+  set wire_net [odb::dbNet_create $block sram_wire_$sram_index]
+  $wire_net setSigType CLOCK
+  [$tap_buffer findITerm A] connect $tap_net
+  [$tap_buffer findITerm Y] connect $wire_net
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
+  set pin_buffer [odb::dbInst_create $block $sram_driver_master sram_clock_buffer_$sram_index]
+  set pin_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect $wire_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  foreach iterm $pins { $iterm connect $pin_net }
+  $pin_buffer setLocation $pin_x $pin_y
+  $pin_buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set chain 0
+  while {$chain < 8} {
+    sta::worst_slack_cmd max
+    set arrival [clock_arrival [get_pins [[lindex $pins 0] getName]]]
+    if {$arrival >= $mean - 30.0} break
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [$wire_net getName]] -location [list [microns $pin_x] [microns $pin_y]] \
+      -buffer_name sram_delay_${sram_index}_$chain -net_name sram_delay_net_${sram_index}_$chain
+    estimate_parasitics -placement
+    incr chain
+  }
+  puts [format "CTS %s from %s, %.1f um away, %d delay buffers, clock at %.1f ps against a mean of %.1f ps" \
+    [$inst getName] [$tap_iterm getName] [microns $best_distance] $chain $arrival $mean]
   incr sram_index
 }
 detailed_placement

@@ -33,11 +33,34 @@ proc report_slack {label} {
 }
 file delete $report_dir/eco_slack.txt
 lassign [report_slack before] setup hold
+
+# AXI_CLK TRUNK ON EXTRACTED WIRES
+# The tree stage sizes the trunk on placement estimates, which put axi_clk
+# 48 ps early against the extracted wires of run r3. Trunk buffers are taken
+# out, or added at the port, until the offset at SS is nearest zero. The
+# specification allows 20 ps at SS and FF.
+proc trunk_offset {corner} {
+  return [expr {[mean_clock_arrival axi_clk $corner] - [mean_clock_arrival clk $corner]}]
+}
+set trunk [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match axi_clk_trunk_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+set offset_ss [trunk_offset SS]
+set offset_ff [trunk_offset FF]
+set trunk_step 0.0
+if {[llength $trunk]} {
+  set start [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [lindex $trunk end]/A] vertices] 0] rise max]
+  set end [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [lindex $trunk 0]/Y] vertices] 0] rise max]
+  set trunk_step [expr {([$end arrival] - [$start arrival]) * 1e12 / [llength $trunk]}]
+}
+puts [format "ECO axi_clk trunk of %d buffers, %.1f ps each at SS: offset %+.1f ps at SS, %+.1f ps at FF" [llength $trunk] $trunk_step $offset_ss $offset_ff]
+set trunk_change 0
+if {$trunk_step > 0} { set trunk_change [expr {int(round($offset_ss / $trunk_step))}] }
+set trunk_change [expr {min($trunk_change, [llength $trunk])}]
+
 tee -file $report_dir/eco_before.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }
 
 # NOTHING TO MEND
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $trunk_change == 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
   file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
@@ -53,6 +76,34 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# AXI_CLK TRUNK EDIT
+set trunk_nets {}
+for {set i 0} {$i < $trunk_change} {incr i} {
+  set inst [$block findInst [lindex $trunk $i]]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  dict set trunk_nets [$in_net getName] $in_net
+}
+for {set i 0} {$i < -$trunk_change} {incr i} {
+  set port_net [[$block findBTerm axi_clk] getNet]
+  set anchor [$block findInst [lindex $trunk end]]
+  lassign [$anchor getLocation] x y
+  insert_buffer -buffer_cell [[$anchor getMaster] getName] -net [get_nets [$port_net getName]] -location [list [microns $x] [microns $y]] \
+    -buffer_name axi_clk_trunk_eco_$i -net_name axi_clk_trunk_eco_net_$i
+  set added [$block findInst axi_clk_trunk_eco_$i]
+  foreach iterm [$added getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set trunk_nets [[$iterm getNet] getName] [$iterm getNet] }
+  }
+}
+if {$trunk_change != 0} { puts "ECO axi_clk trunk changed by [expr {-$trunk_change}] buffers" }
 
 # REPAIR
 # The global routes are built again first, with the settings of the global
@@ -98,6 +149,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set changed [$net getName] $net
   }
+}
+dict for {name net} $trunk_nets {
+  if {[$block findNet $name] ne "NULL"} { dict set changed $name $net }
 }
 foreach net [dict values $changed] {
   set wire [$net getWire]

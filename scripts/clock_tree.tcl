@@ -139,11 +139,7 @@ dict for {clock figures} $summary {
   puts [format "CLOCK %s at %s: %d sinks, insertion %.1f min, %.1f mean, %.1f max, skew %.1f ps" $clock $corner $count $low $mean $high $skew]
   puts [format "CLOCK %s at %s: %d groups by clock gate, skew at most %.1f ps (%s)" $clock $corner $groups $gate_skew $gate]
 }
-if {[dict exists $summary clk] && [dict exists $summary axi_clk]} {
-  set offset [expr {[lindex [dict get $summary axi_clk] 2] - [lindex [dict get $summary clk] 2]}]
-  puts [format "CLOCK axi_clk mean insertion minus clk's at %s: %+.1f ps" $corner $offset]
-}
-puts "NOTE the specification sets no limit on insertion delay, skew or the axi_clk offset, so they are reported only"
+puts "NOTE the specification sets no limit on insertion delay or skew, so they are reported only"
 
 # CHECKS
 set faults 0
@@ -173,4 +169,18 @@ if {[info exists ::env(SKEW_LIMIT)]} {
     }
   }
 }
+# AXI_CLK OFFSET
+# The specification holds axi_clk's mean insertion within 20 ps of clk's at
+# SS and FF. OFFSET_LIMIT (ps) overrides it for the check's bad case.
+set offset_limit [expr {[info exists ::env(OFFSET_LIMIT)] ? $::env(OFFSET_LIMIT) : 20.0}]
+if {[dict exists $summary clk] && [dict exists $summary axi_clk]} {
+  set offset [expr {[lindex [dict get $summary axi_clk] 2] - [lindex [dict get $summary clk] 2]}]
+  if {abs($offset) > $offset_limit} {
+    incr faults
+    puts [format "FAIL axi_clk offset at %s: mean insertion %+.1f ps from clk's, beyond %.1f ps" $corner $offset $offset_limit]
+  } else {
+    puts [format "PASS axi_clk offset at %s: mean insertion %+.1f ps from clk's, within %.1f ps" $corner $offset $offset_limit]
+  }
+}
+
 if {$faults} { exit 1 }

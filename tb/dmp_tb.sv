@@ -2462,7 +2462,7 @@ module dmp_tb;
     clk_step(80);
     gen_kind = '{GEN_RANDOM, GEN_RANDOM};
     gen_sigma = '{3.0, 3.0};
-    push_symbols(256 * 50);
+    push_symbols(256 * 56);
     sym_run = 1'b1;
     track_active = 1'b1;
     wait_index(100);
@@ -2499,16 +2499,19 @@ module dmp_tb;
       wait_index(256 * frame + 20);
     end
 
-    // The copy of a request held by subcarrier 1's commit meets a profile read-back in the
-    // cycles around the end of the lock. Leaves 54 and 58 are read against leaves 9 and 5, so
-    // that a merged access would address leaf 63.
+    // Subcarrier 1's copy of a request held by its commit meets a read-back that trails the
+    // request. A request raised in the core from edge t - 1 (the commit's start masks the copy)
+    // to edge t + 9 (the lock's last cycle) is copied in the cycle after the lock. A write raises
+    // it 4 cycles after its first AXI edge, so offsets -5 to 5 cover the window, and one AXI
+    // cycle more on each side allows for a front end of another latency. Leaves 54 and 58 are
+    // read against leaves 9 and 5, so that a merged access would address leaf 63.
     wait_index(256 * frame_current() + 60);
     request_switch(1, 58);
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 15; i++) begin
       leaf = (i % 2 == 0) ? 54 : 58;
       read_leaf = (leaf == 54) ? 9 : 5;
-      word_index = i % 8;
-      offset = i - 2;
+      word_index = i % 7;                 // word 7 holds only reserved bits and the sign of freq
+      offset = i - 7;
       frame = frame_current() + 1;
       axi_acquire();
       boundary = boundary_for(256 * frame, -offset);

@@ -106,8 +106,11 @@ Open:
   `v`, whose bit 0 is already 1 (all 17-bit values were enumerated). The inverted write clock of
   lane 3's statistics macro writes half a cycle early with the same address and data, and every
   read of that word at the next edge takes the forwarded sum, or is an AXI read that comes only
-  once the window is done. The catch of subcarrier 1's missing copy request relies on one
-  collision cycle of the frozen RTL's timing, so an RTL change may need the sweep moved.
+  once the window is done. Subcarrier 1's missing copy request is caught where its held copy
+  meets a profile read-back. The switch window run raises the request, with the read-back
+  behind it, in each of the 11 cycles that the commit's lock holds (edges t - 1 to t + 9) and
+  one AXI cycle either side, so the read-back meets the copy for any turnaround from 1 to 11
+  cycles, not only the frozen RTL's 6.
 - Setup paths that the repair left near zero: the statistics sums behind the macro reads and the
   phasor table's loop registers, whose SRAM clock depends on how far its buffer sits from the
   register tree.

@@ -13,7 +13,7 @@ COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow signoff final-checks check-final-floorplan check-final-vt check-final-scan synth floorplan place clock_tree cts global_route detail_route eco final gds scan macros pins taps pdn global_place detail_place \
 	check-floorplan check-floorplan-case power-sources picture picture-routed check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate check-scan check-scan-case \
-	check-clocks check-clocks-case check-crossbar check-crossbar-case clean release FORCE
+	check-clocks check-clocks-case check-crossbar check-crossbar-case check-crossbar-latency check-crossbar-latency-case clean release FORCE
 
 all: place
 
@@ -131,7 +131,7 @@ ci-flow: $(BUILD)/global_place.odb
 
 ci:
 	python3 -m pytest -q tests/test_model.py
-	$(MAKE) check-reset-x check-reset-x-case
+	$(MAKE) check-reset-x check-reset-x-case check-crossbar-latency check-crossbar-latency-case
 	signoff run signoff/dmp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-function
 	$(MAKE) ci-flow
 	signoff run signoff/dmp.toml --early $(BUILD)/global_place.odb --out build/signoff-ci-early
@@ -197,6 +197,29 @@ check-crossbar-case: $(BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
 	! CROSSBAR_LIMIT=2 $(OPENROAD) scripts/crossbar_stages.tcl > $(LOGS)/check_crossbar_case.log 2>&1
 	grep -E '^FAIL crossbar stages' $(LOGS)/check_crossbar_case.log
+
+# The workload run on RTL with the latency monitor bound into the design.
+LATENCY_BENCH := $(BUILD)/crossbar_latency/bench
+LATENCY_SOURCES := tb/dmp_tb.sv tb/crossbar_latency.sv tb/clock_gate_model.v $(sort $(wildcard tb/macros/*.v)) $(RTL)
+$(eval $(call stamp,crossbar_latency,$(LATENCY_SOURCES)))
+
+$(LATENCY_BENCH): $(STAMPS)/crossbar_latency.md5
+	@mkdir -p $(LOGS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+		-j 4 --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE=" \
+		--top-module dmp_tb --Mdir $(@D) -o bench $(LATENCY_SOURCES) > $(LOGS)/crossbar_latency_build.log 2>&1 \
+		|| { tail -20 $(LOGS)/crossbar_latency_build.log; exit 1; }
+
+check-crossbar-latency: $(LATENCY_BENCH)
+	$(LATENCY_BENCH) +test=workload > $(LOGS)/check_crossbar_latency.log 2>&1 || { grep -E '^(FAIL|BENCH|\[)' $(LOGS)/check_crossbar_latency.log; exit 1; }
+	grep -E '^(FIGURE crossbar_latency_cycles|PASS crossbar|FAIL crossbar|BENCH)' $(LOGS)/check_crossbar_latency.log
+	grep -q '^BENCH PASS' $(LOGS)/check_crossbar_latency.log
+	grep -q '^PASS crossbar latency' $(LOGS)/check_crossbar_latency.log
+
+# An expected latency of 2 cycles, one under the design's, must fail the check.
+check-crossbar-latency-case: $(LATENCY_BENCH)
+	! $(LATENCY_BENCH) +test=workload +crossbar_latency=2 > $(LOGS)/check_crossbar_latency_case.log 2>&1
+	grep -E '^FAIL crossbar latency.*specification gives 2' $(LOGS)/check_crossbar_latency_case.log
 
 # Estimate only: signoff's ir needs a routed database.
 ir-estimate: $(BUILD)/detail_place.odb

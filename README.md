@@ -128,7 +128,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make global_route` | the clock tree and global routing after placement |
 | `make gds` | detailed routing, the ECO stage, fill, DEF, netlist and the GDS stream |
 | `make signoff` | every stage from a clean build to GDS, the own checks on the final database and the whole `signoff run` |
-| `make check-clocks`, `make check-crossbar` | insertion delay and skew of both trees at SS and FF; the crossbar's register stages |
+| `make check-clocks`, `make check-crossbar` | insertion delay and skew of both trees at SS and FF; the crossbar's register stages, and its latency on every word of the RTL workload run (`make check-crossbar-latency`) |
 | `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, strap keep-out, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
 | `make ir-estimate` | static drop estimate on the placed database (sign-off's ir needs routed wires) |

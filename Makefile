@@ -13,7 +13,7 @@ COMMON := flow/setup.tcl flow/load.tcl
 
 .PHONY: all ci ci-flow signoff final-checks check-final-floorplan check-final-vt check-final-scan synth floorplan place clock_tree cts global_route detail_route eco final gds scan macros pins taps pdn global_place detail_place \
 	check-floorplan check-floorplan-case power-sources picture picture-routed check-vt check-vt-case check-reset-x check-reset-x-case ir-estimate check-scan check-scan-case \
-	check-clocks check-clocks-case check-crossbar check-crossbar-case clean FORCE
+	check-clocks check-clocks-case check-crossbar check-crossbar-case handoff pin-table clean FORCE
 
 all: place
 
@@ -231,4 +231,58 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) -k final-checks 2>&1 | tee $(LOGS)/final_checks.log || status=1; \
 	signoff run signoff/dmp.toml -j 8 --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# HANDOFF
+# The chip's views of the final database as it stands: this target builds no
+# stage, so that it can be run on a database made elsewhere. ASAP7 has one
+# set of extraction rules, so one extraction serves every corner. Each corner's
+# timing model is written in a session of its own, because with several
+# corners loaded the fast model takes the slow clock-to-output. The models'
+# SDC leaves out the driving cells, which the tool would add to every arc
+# through the clock ports. Every view is read back, and the tool's own
+# abstract, which covers the notch and M8, must fail the abstract's check.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+STA := sta -no_init -no_splash -threads 4 -exit
+
+handoff:
+	@for file in final.odb final.gds final.v; do test -f $(BUILD)/$$file || { echo "handoff: no $(BUILD)/$$file"; exit 1; }; done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
+	cp $(BUILD)/final.gds $(HANDOFF)/dmp.gds
+	cp $(BUILD)/final.v $(HANDOFF)/dmp.v
+	STAGE=final SPEF=$(HANDOFF)/dmp_SS.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/handoff_extract.log 2>&1 || { tail -20 $(LOGS)/handoff_extract.log; exit 1; }
+	for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do cp $(HANDOFF)/dmp_SS.spef $(HANDOFF)/dmp_$$corner.spef; done
+	$(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff.log 2>&1 || { tail -20 $(LOGS)/handoff.log; exit 1; }
+	@grep '^HANDOFF' $(LOGS)/handoff.log
+	grep -v '^set_driving_cell ' constraints/dmp_func.sdc > $(BUILD)/dmp_func_views.sdc
+	test $$(diff constraints/dmp_func.sdc $(BUILD)/dmp_func_views.sdc | grep -c '^<') -eq 1
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner VIEW_SDC=$(BUILD)/dmp_func_views.sdc $(OPENROAD) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$$corner.log 2>&1 || { grep -v STA-1212 $(LOGS)/handoff_timing_$$corner.log | tail -20; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$$mode.log 2>&1 || { grep -v STA-1212 $(LOGS)/handoff_sdc_$$mode.log | tail -20; exit 1; }; \
+	done
+	@echo "HANDOFF views written; reading them back"
+	cmp $(BUILD)/final.gds $(HANDOFF)/dmp.gds
+	failed=0; \
+	for netlist in dmp.v dmp_logic.v; do \
+	  NETLIST=$$netlist $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$netlist.log 2>&1 || failed=1; \
+	  grep -E '^(CHECK|PASS|FAIL|Error)' $(LOGS)/handoff_check_$$netlist.log; \
+	done; \
+	! ABSTRACT=$(BUILD)/dmp_tool.lef NETLIST=dmp_logic.v $(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check_case.log 2>&1 || failed=1; \
+	grep -E '^FAIL (M4 covers|obstruction on M8)' $(LOGS)/handoff_check_case.log | sed 's/^/tool abstract: /'; \
+	test $$(grep -cE '^FAIL (M4 covers|obstruction on M8)' $(LOGS)/handoff_check_case.log) -eq 2 || failed=1; \
+	for session in SS:func TT:func FF:func SS:shift; do \
+	  CORNER=$${session%:*} MODE=$${session#*:} $(STA) flow/handoff_sta.tcl > $(LOGS)/handoff_sta_$${session/:/_}.log 2>&1 || failed=1; \
+	  grep -E '^(CHECK|PASS|FAIL|Error)' $(LOGS)/handoff_sta_$${session/:/_}.log; \
+	done; \
+	exit $$failed
+
+# The pin table of the integration notes, from the final database. RUN names
+# the run in the table's note.
+pin-table:
+	@test -n "$(RUN)" -a -f $(BUILD)/final.odb || { echo "pin-table: give RUN, the run of $(BUILD)/final.odb"; exit 1; }
+	RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_table.log 2>&1 || { tail -20 $(LOGS)/pin_table.log; exit 1; }

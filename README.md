@@ -124,10 +124,12 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis through detailed placement in `build/dmp/`, restarting from the stage whose inputs' content changed |
 | `make global_route` | the clock tree and global routing after placement |
 | `make gds` | detailed routing, the ECO stage, fill, DEF, netlist and the GDS stream |
-| `make signoff` | every stage from a clean build to GDS, the own checks on the final database and the whole `signoff run` |
+| `make signoff` | every stage from a clean build to GDS, the own checks on the final database, the whole `signoff run` and the hand-off views |
 | `make check-clocks`, `make check-crossbar` | insertion delay and skew of both trees at SS and FF; the crossbar's register stages |
 | `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
+| `make handoff` | the chip's views of the final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) in `build/dmp/handoff/`, each read back; `make signoff` runs it last |
+| `make pin-table RUN=...` | the pin tables of the integration notes from the final database |
 | `make ir-estimate` | static drop estimate on the placed database (sign-off's ir needs routed wires) |
 | `make check-reset-x` | four-state Icarus reset check of the control outputs |
 | `make check-scan` | shifts 200 bits through each of the eight chains of the placed netlist (Icarus, about 5 minutes) |

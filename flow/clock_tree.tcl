@@ -30,15 +30,32 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 
 # ROOT WIRES
 # The ports sit on the south edge, far from the root buffers that the builder
-# puts at the centre of the sinks, so each port gets a buffer of its own.
+# puts at the centre of the sinks. Each port gets a buffer at the core's edge
+# and repeaters every 35 um on the way to the root.
 foreach port {clk axi_clk} {
-  set net [[$block findBTerm $port] getNet]
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list [microns $x] [microns $y]] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+  set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set sum_x 0
+  set sum_y 0
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set root_x [expr {$sum_x / [llength $loads]}]
+  set root_y [expr {$sum_y / [llength $loads]}]
+  set repeaters [expr {int([microns [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]] / 35.0)}]
+  for {set k $repeaters} {$k >= 0} {incr k -1} {
+    set x [expr {$port_x + ($root_x - $port_x) * $k / ($repeaters + 1)}]
+    set y [expr {$port_y + ($root_y - $port_y) * $k / ($repeaters + 1)}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list [microns $x] [microns $y]] \
+      -buffer_name ${port}_root_$k -net_name ${port}_root_net_$k
+  }
 }
 
 # ARRIVALS
@@ -97,8 +114,9 @@ proc ungated_nets {root} {
 # pins were over 60 ps at SS. A net with a pin over 45 ps gets a stronger
 # driver, and once at the strongest, a copy of its driver on the same input
 # takes the far half of the sinks. A copy keeps the sinks' depth in the tree,
-# where a buffer in front of them made them 100 ps late. 45 ps at SS on placement estimates keeps TT under 60 ps once
-# routed.
+# where a buffer in front of them made them 100 ps late. Below a clock gate a
+# copy would load the gate, so a buffer takes the far half there. 45 ps at SS
+# on placement estimates leaves room for TT's 60 ps once routed.
 set slew_limit 45.0
 set split_index 0
 proc slow_clock_nets {limit} {
@@ -117,25 +135,27 @@ proc slow_clock_nets {limit} {
   }
   return $found
 }
-set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 foreach round {1 2 3 4 5 6 7 8} {
   set nets [slow_clock_nets $slew_limit]
   puts "CTS slew round $round: [llength $nets] clock nets with a pin over $slew_limit ps"
   if {![llength $nets]} break
   foreach net $nets {
     set driver [driver_iterm $net]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^BUF} $master]} continue
-      if {[dict exists $stronger $master]} {
-        replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
-        continue
-      }
-      lassign [$inst getLocation] origin_x origin_y
-    } else {
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
       continue
     }
+    set copy 0
+    if {[regexp {^BUF} $master]} {
+      set parent [driver_iterm [[$inst findITerm A] getNet]]
+      set copy [expr {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]}]
+    }
+    lassign [$inst getLocation] origin_x origin_y
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
@@ -147,10 +167,12 @@ foreach round {1 2 3 4 5 6 7 8} {
     set sum_x 0
     set sum_y 0
     foreach sink $far { set sum_x [expr {$sum_x + [lindex $sink 2]}]; set sum_y [expr {$sum_y + [lindex $sink 3]}] }
-    set clone [odb::dbInst_create $block [$inst getMaster] clock_clone_$split_index]
+    set clone_master [expr {$copy ? [$inst getMaster] : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]}]
+    set clone_input [expr {$copy ? [[$inst findITerm A] getNet] : $net}]
+    set clone [odb::dbInst_create $block $clone_master clock_clone_$split_index]
     set clone_net [odb::dbNet_create $block clock_clone_net_$split_index]
     $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm A] connect $clone_input
     [$clone findITerm Y] connect $clone_net
     foreach sink $far {
       set iterm [lindex $sink 1]

@@ -47,9 +47,9 @@ $(eval $(call stamp,taps,$(TAPS_INPUTS)))
 $(eval $(call stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
-CLOCK_TREE_INPUTS := $(COMMON) flow/clock_tree.tcl constraints/dmp_func.sdc $(BUILD)/detail_place.odb
+CLOCK_TREE_INPUTS := $(COMMON) flow/clock_tree.tcl flow/clock_slew.tcl constraints/dmp_func.sdc $(BUILD)/detail_place.odb
 CTS_INPUTS := $(COMMON) flow/cts.tcl constraints/dmp_func.sdc $(BUILD)/clock_tree.odb
-GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
+GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl flow/clock_slew.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/detail_route.tcl $(BUILD)/global_route.odb
 ECO_INPUTS := $(COMMON) flow/eco.tcl flow/extract.tcl constraints/dmp_func.sdc $(BUILD)/detail_route.odb
 FINAL_INPUTS := $(COMMON) flow/final.tcl $(BUILD)/eco.odb

@@ -83,13 +83,6 @@ proc mean_register_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
-  }
-  return NULL
-}
-
 # Nets of a tree above its clock gates, with the input pins that they drive.
 proc ungated_nets {root} {
   set found {}
@@ -110,81 +103,9 @@ proc ungated_nets {root} {
 }
 
 # CLOCK SLEW
-# The builder leaves long branches and scattered leaves: after it, 180 clock
-# pins were over 60 ps at SS. A net with a pin over 45 ps gets a stronger
-# driver, and once at the strongest, a copy of its driver on the same input
-# takes the far half of the sinks. A copy keeps the sinks' depth in the tree,
-# where a buffer in front of them made them 100 ps late. Below a clock gate a
-# copy would load the gate, so a buffer takes the far half there. 45 ps at SS
-# on placement estimates leaves room for TT's 60 ps once routed.
-set slew_limit 45.0
-set split_index 0
-proc slow_clock_nets {limit} {
-  global block
-  sta::worst_slack_cmd max
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}
-set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-foreach round {1 2 3 4 5 6 7 8} {
-  set nets [slow_clock_nets $slew_limit]
-  puts "CTS slew round $round: [llength $nets] clock nets with a pin over $slew_limit ps"
-  if {![llength $nets]} break
-  foreach net $nets {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $stronger $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-      continue
-    }
-    set copy 0
-    if {[regexp {^BUF} $master]} {
-      set parent [driver_iterm [[$inst findITerm A] getNet]]
-      set copy [expr {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]}]
-    }
-    lassign [$inst getLocation] origin_x origin_y
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
-    }
-    if {[llength $sinks] < 2} continue
-    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far { set sum_x [expr {$sum_x + [lindex $sink 2]}]; set sum_y [expr {$sum_y + [lindex $sink 3]}] }
-    set clone_master [expr {$copy ? [$inst getMaster] : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]}]
-    set clone_input [expr {$copy ? [[$inst findITerm A] getNet] : $net}]
-    set clone [odb::dbInst_create $block $clone_master clock_clone_$split_index]
-    set clone_net [odb::dbNet_create $block clock_clone_net_$split_index]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $clone_input
-    [$clone findITerm Y] connect $clone_net
-    foreach sink $far {
-      set iterm [lindex $sink 1]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $clone setPlacementStatus PLACED
-    incr split_index
-  }
-  estimate_parasitics -placement
-}
+# 45 ps at SS on placement estimates leaves room for TT's 60 ps once routed.
+source flow/clock_slew.tcl
+repair_clock_slew 45.0 8 {estimate_parasitics -placement}
 
 # LEAF BALANCE
 # The builder balances gated subtrees against the rest only coarsely: after

@@ -124,12 +124,19 @@ read_constraints $sdc_shift
 repair_timing -hold -hold_margin 5
 read_constraints $sdc_func
 set_dont_use $hold_cells
+# A new cell that abuts an old one can take the router's access to the old
+# cell's pins (DRT-1231 in run r3), so new and resized cells keep a site clear
+# on each side.
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+    lappend moved [get_cells $name]
   }
 }
+if {[llength $moved]} { set_placement_padding -instances $moved -left 1 -right 1 }
 detailed_placement
 foreach name [dict keys $before] {
   set inst [$block findInst $name]
@@ -170,22 +177,25 @@ set route_passes 12
 # The router can stop on a pin with no access point (DRT-1231) of a net that
 # the ECO did not touch, as in run r3. That net loses its wires as well, and
 # the router starts again. The stage's log names the pin.
+set log_start 0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1} message]} break
   set channel [open $build_dir/logs/eco.log]
   set log [read $channel]
   close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 4 || ![llength $pins]} { error $message }
-  set pin_name [lindex $pins end]
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
-  set net [[$inst findITerm $mterm_name] getNet]
-  puts "ECO $pin_name has no access point: [$net getName] is routed again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [string range $log $log_start end]]
+  set log_start [string length $log]
+  if {$attempt == 4 || ![llength $found]} { error $message }
+  foreach {line pin_name} $found {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
+    set net [[$inst findITerm $mterm_name] getNet]
+    puts "ECO $pin_name has no access point: [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 }
 save_stage eco
 

@@ -1,51 +1,123 @@
-=====================================
-SRAM clocks, axi_clk trunk and routing
-=====================================
+=========================
+Clock tree trials t3-t15
+=========================
 
-Three trials on the placed database of run p5 (commit 7905347) decided the clock tree and global
-routing settings of the first full pass. Each ran the project's stage scripts directly, at SS and
-FF together, in the ``func`` mode with placement-estimated parasitics.
+Run r3's tree failed sign-off's clocks check: 164.5 ps of clock-pin slew at TT against 60 ps, and
+39 port registers of ``clk`` more than 50 ps from the mean arrival at SS (worst 58.9 ps). Reading
+its clock nets on the final database with the extracted parasitics showed the causes.
 
-Detailed routing of run g1
-   Run g1's global-route database went into detailed routing with eight threads. After the first
-   pass 27,417 violations stood, most of them on M2 (9,387 end-of-line keep-outs, 2,589 shorts,
-   1,810 end-of-line spacings). The next two passes left 4,146 and 2,799, taking about 25 minutes
-   each, and the run was stopped there. Global routing now keeps more margin on M2 (0.5) and M3
-   (0.35) than on the other layers (0.25). On the same tree that moved about 10% of M2's demand
-   to other layers and still left no overflow:
+- The builder clusters the 114 clock gates of ``clk`` in groups of up to four over 94 um, and the
+  251 ungated registers in clusters of 30 over 50 um, so the upper nets of both trees ran up to
+  207 um (HPWL) and their pins saw up to 223 ps at SS.
+- The SRAM clock buffers hung on those upper nets with 24 to 107 um of wire each, four of them on
+  one net.
+- The ports drive 83 to 88 um of wire to the roots at the centre of the sinks (187 ps at SS).
+- The groups of registers below the clock gates arrived from 321 to 410 ps at SS. The builder's
+  balance of gated subtrees against the rest is coarse, and the port registers of ``eq_err`` sat
+  in the latest groups.
 
-   .. code-block:: text
+Each trial ran the clock tree stage on run r4's placement (commit 148f61c, the same outline and
+grid as now) and read the tree at SS on placement estimates with a scratch script: the spread of
+register arrivals, the worst port register against the mean (port registers found from timing paths
+to and from the ports, 298 of them, fewer than sign-off's 490), and the slew at every clock pin.
+These estimates matched run r3's extracted slews within 10% on the nets compared.
 
-      M2              535954        262168           48.92%             0 /  0 /  0
-      M3              906385        311554           34.37%             0 /  0 /  0
-      Total          4328008        989104           22.85%             0 /  0 /  0
+.. list-table::
+   :header-rows: 1
 
-Trial t1: SRAM clock pins on the nearest register leaf
-   The SRAM clock pins were taken off the net before the tree was built and joined to the leaf
-   net of the register tree whose buffer was nearest. The leaf buffers could not drive the wire
-   to the macros (up to 65 um), so the SRAMs were clocked up to 180 ps after the registers that
-   read them:
+   * - trial
+     - change
+     - mean (ps)
+     - skew (ps)
+     - worst port register (ps)
+     - pins over 60 ps
+     - worst slew (ps)
+   * - t3
+     - stock settings of run r3 (``-balance_levels`` changed nothing)
+     - 383.3
+     - 140.0
+     - 76.5 (36 over 50)
+     - 168
+     - 238.1
+   * - t4
+     - clusters of 16 within 30 um, gate clusters of 4 within 30 um
+     - 381.8
+     - 169.7
+     - 92.0 (81)
+     - 190
+     - 391.4
+   * - t6
+     - clusters of 12 within 20 um, gates 2 within 20 um, BUFx12f leaves
+     - 399.1
+     - 117.4
+     - 53.1 (3)
+     - 397
+     - 303.3
+   * - t7
+     - repeaters every 25 um
+     - 411.1
+     - 156.3
+     - 51.5 (1)
+     - 124
+     - 186.8
+   * - t9
+     - repeaters every 40 um
+     - 387.9
+     - 118.4
+     - 50.9 (1)
+     - 179
+     - 192.1
+   * - t11
+     - t9, then slew repair by a buffer for the far half of each slow net, and one delay
+       buffer a round for early groups
+     - 504.1
+     - 261.0
+     - 152.6 (29)
+     - 54
+     - 187.7
+   * - t12
+     - t11 with port buffers, more rounds and several delay buffers at once
+     - 439.4
+     - 208.8
+     - 128.4 (20)
+     - 7
+     - 76.2
+   * - t13
+     - copies of a slow net's driver in place of the far-half buffer
+     - 426.3
+     - 160.0
+     - 54.1 (1)
+     - 29
+     - 207.5
+   * - t14
+     - t13 with repeaters from the ports to the roots, larger clock gates, and a far-half buffer
+       only below a gate
+     - 392.5
+     - 145.3
+     - 41.3 (0)
+     - 8
+     - 87.4
+   * - t15
+     - t14, then far-half buffers for the nets still slow after eight rounds
+     - 393.5
+     - 164.0
+     - 73.4 (19)
+     - 5
+     - 75.2
 
-   .. code-block:: text
+Trials t5 (t4 with ``-balance_levels``), t8 and t10 (repeaters with small clusters) gave no better
+figures and are left out of the table. Three trials stopped in the script: one with
+``EST-0104 inconsistent parasitics state`` after ``insert_buffer`` on a port net between parasitic
+estimates, one on a clock gate's output pin, which has no ``A`` input, and one with ``EST-0104``
+after ``replace_cell`` of a clock gate. The stage now swaps masters and makes copies in the
+database, and puts the port buffers in before the first estimate. A trial that put a buffer in
+front of the far half on every net above the leaves reached a mean insertion of 581 ps and was
+stopped.
 
-      137.3  505.8 ^ clkbuf_leaf_42_clk_regs/Y (BUFx8_ASAP7_75t_L)
-       59.3  565.1 ^ g_lane[2].u_stats.u_ram.u_macro/rclk (fakeregfile_64x64)
-
-   Setup repair ended at -104 ps on the statistics sums, and hold repair at both corners needed
-   15,330 buffers. The approach was dropped.
-
-Trial t2: a buffer per SRAM on the register tree
-   Each SRAM got a buffer of its own at its clock pin, fed from the register tree one level above
-   the nearest leaf, and hold repair could use the delay cells. The ``axi_clk`` trunk was built
-   by adding the tree's buffers at its root until its mean insertion reached clk's:
-
-   .. code-block:: text
-
-      CTS axi_clk trunk of 10 buffers, 10.5 ps behind clk at SS
-      CTS mean insertion at SS: clk 404.9 ps, axi_clk 394.4 ps
-      CTS mean insertion at FF: clk 234.2 ps, axi_clk 230.9 ps
-
-   After repair the setup WNS was -45 ps (TNS -0.73 ns) at SS on ``g_lane[1].u_stats.t2_sum[63]``
-   and hold was met at both corners (+7.6 ps) with 4,712 hold buffers. The statistics macro of
-   that path is still clocked about 150 ps after the sum's clock gate branch, since its buffer
-   sits at the end of an 82 um wire. This is the flow of the first full pass.
+Trial t14 is the stage as committed. A buffer in front of part of a net's sinks makes those sinks
+one stage late, which no delay at the other groups can take back within the port budget (t11,
+t12, t15), while a copy of the driver keeps every sink at its depth. The nets still over 45 ps in
+t14 are upper nets whose copies moved the long wire to the net above: the ungated registers' root
+(192 um, 87.4 ps) and two copies on it, and the root of the LLR buffer's output gate (101 um,
+60.2 ps). At about three quarters of these figures at TT, as in run r3, a few pins may still be
+over sign-off's 60 ps, and the closing run reads them on extracted wires.

@@ -34,22 +34,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# CLOCK SLEW ON THE ROUTES
-# Detours and the repair's moves left pins over 60 ps at SS that were under
-# 45 ps on placement estimates, so the tree stage's slew repair runs again on
-# the global routes.
-source flow/clock_slew.tcl
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_clock_slew 45.0 4 {
-  detailed_placement
-  global_route -end_incremental
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_slew.rpt
-
 check_placement -verbose
 global_connect
 check_supplies

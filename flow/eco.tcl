@@ -56,11 +56,20 @@ set trunk_change 0
 if {$trunk_step > 0} { set trunk_change [expr {int(round($offset_ss / $trunk_step))}] }
 set trunk_change [expr {min($trunk_change, [llength $trunk])}]
 
+# CLOCK SLEW ON EXTRACTED WIRES
+# Sign-off holds clock pins to 60 ps at TT, about three quarters of the SS
+# figure on these wires, so a clock net with a pin over 70 ps at SS is
+# repaired here as in the tree stage.
+source flow/clock_slew.tcl
+set clock_slew_limit 70.0
+set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
+puts "ECO $slow_clocks clock nets with a pin over $clock_slew_limit ps at SS"
+
 tee -file $report_dir/eco_before.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }
 
 # NOTHING TO MEND
-if {$setup >= 0 && $hold >= 0 && $trunk_change == 0} {
+if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
   file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
@@ -76,6 +85,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# CLOCK SLEW EDIT
+if {$slow_clocks} { repair_clock_slew $clock_slew_limit 2 {} }
 
 # AXI_CLK TRUNK EDIT
 set trunk_nets {}

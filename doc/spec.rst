@@ -449,7 +449,8 @@ Clock trees
      of its sinks. A copy keeps the sinks at their depth in the tree. Below a clock gate's output a
      buffer takes the far half instead, since a copy would load the gate. The 45 ps at SS leaves
      room for the routed wires at TT, where slews were about three quarters of those at SS in run
-     r3.
+     r3. The ECO stage repeats the repair on the extracted wires for any net with a pin over 70 ps
+     at SS.
    - Every net that drives registers is a group. A group more than 10 ps ahead of its clock's mean
      arrival gets ``BUFx4`` delay buffers, about 12 ps each at SS, in front of its driver. The
      builder balances the gated subtrees against the rest only coarsely, and the groups of ``clk``

@@ -58,8 +58,9 @@ set trunk_change [expr {min($trunk_change, [llength $trunk])}]
 
 # CLOCK SLEW ON EXTRACTED WIRES
 # Sign-off holds clock pins to 60 ps at TT, about three quarters of the SS
-# figure on these wires, so a clock net with a pin over 70 ps at SS is
-# repaired here as in the tree stage.
+# figure on these wires, so a clock net with a pin over 70 ps at SS gets a
+# stronger driver. Copies of drivers, as in the tree stage, moved clock
+# arrivals too far for the ECO on run r3's database (setup from -2 to -26 ps).
 source flow/clock_slew.tcl
 set clock_slew_limit 70.0
 set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
@@ -86,8 +87,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# USEFUL SKEW
+# A register that misses setup by less than 60 ps while the paths that it
+# launches have 100 ps to spare takes delay buffers on its clock pin, about
+# 25 ps each at SS. Its clock stays within 40 ps after the mean, inside the
+# 50 ps that sign-off allows a port register. In run r5 this served the
+# phasor table's registers behind the core reset's port budget, which the
+# balanced tree clocked 26 ps ahead of the mean.
+proc clock_pin_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [expr {([$early arrival] + [$late arrival]) * 0.5e12}]
+}
+set skew_mean [mean_clock_arrival clk SS]
+set skew_index 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set slack [expr {[$path slack] * 1e12}]
+  if {$slack < -60.0} continue
+  set register [[$path pin] instance]
+  set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {$clock_pin eq ""} continue
+  set launched [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
+  if {[llength $launched] && [[lindex $launched 0] slack] * 1e12 < 100.0} continue
+  set room [expr {$skew_mean + 40.0 - [clock_pin_arrival $clock_pin]}]
+  set count [expr {min(int(ceil((5.0 - $slack) / 25.0)), int(floor($room / 25.0)))}]
+  if {$count < 1} continue
+  set inst [sta::sta_to_db_inst $register]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name useful_skew_$skew_index -net_name useful_skew_net_$skew_index
+    incr skew_index
+  }
+  puts [format "ECO useful skew: %d delay buffers at %s, %.1f ps of setup" $count [get_full_name $clock_pin] $slack]
+}
+
 # CLOCK SLEW EDIT
-if {$slow_clocks} { repair_clock_slew $clock_slew_limit 2 {} }
+if {$slow_clocks} { repair_clock_slew $clock_slew_limit 2 {} 0 }
 
 # AXI_CLK TRUNK EDIT
 set trunk_nets {}

@@ -5,8 +5,7 @@
 # takes the far half of the sinks. A copy keeps the sinks' depth in the tree,
 # where a buffer in front of them made them 100 ps late. Below a clock gate a
 # copy would load the gate, so a buffer takes the far half there. REFRESH
-# brings the parasitics up to date after each round. With SPLIT at 0 only
-# drivers grow.
+# brings the parasitics up to date after each round.
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -32,7 +31,7 @@ proc slow_clock_nets {limit} {
   return $found
 }
 
-proc repair_clock_slew {limit rounds refresh {split 1}} {
+proc repair_clock_slew {limit rounds refresh} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -50,7 +49,6 @@ proc repair_clock_slew {limit rounds refresh {split 1}} {
         $inst swapMaster [$db findMaster [dict get $stronger $master]]
         continue
       }
-      if {!$split} continue
       set copy 0
       if {[regexp {^BUF} $master]} {
         set parent [driver_iterm [[$inst findITerm A] getNet]]

@@ -61,6 +61,7 @@ set trunk_change [expr {min($trunk_change, [llength $trunk])}]
 # figure on these wires, so a clock net with a pin over 70 ps at SS gets a
 # stronger driver. Copies of drivers, as in the tree stage, moved clock
 # arrivals too far for the ECO on run r3's database (setup from -2 to -26 ps).
+# The tree stage's procedures find the slow nets.
 source flow/clock_slew.tcl
 set clock_slew_limit 70.0
 set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
@@ -102,29 +103,55 @@ proc clock_pin_arrival {pin} {
 }
 set skew_mean [mean_clock_arrival clk SS]
 set skew_index 0
+# Every candidate is read before the first edit, since an edit frees the
+# timer's paths.
+set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
   set slack [expr {[$path slack] * 1e12}]
   if {$slack < -60.0} continue
-  set register [[$path pin] instance]
-  set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-  if {$clock_pin eq ""} continue
+  set inst [sta::sta_to_db_inst [[$path pin] instance]]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  lappend candidates [list [$inst getName] $slack]
+}
+set delays {}
+foreach candidate $candidates {
+  lassign $candidate register_name slack
+  set clock_name [[[$block findInst $register_name] findITerm CLK] getName]
+  set clock_pin [get_pins $clock_name]
   set launched [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
   if {[llength $launched] && [[lindex $launched 0] slack] * 1e12 < 100.0} continue
   set room [expr {$skew_mean + 40.0 - [clock_pin_arrival $clock_pin]}]
   set count [expr {min(int(ceil((5.0 - $slack) / 25.0)), int(floor($room / 25.0)))}]
   if {$count < 1} continue
-  set inst [sta::sta_to_db_inst $register]
-  lassign [$inst getLocation] x y
+  lappend delays [list $register_name $clock_name $count $slack]
+}
+foreach delay $delays {
+  lassign $delay register_name clock_name count slack
+  lassign [[$block findInst $register_name] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $clock_name] -location [list [microns $x] [microns $y]] \
       -buffer_name useful_skew_$skew_index -net_name useful_skew_net_$skew_index
     incr skew_index
   }
-  puts [format "ECO useful skew: %d delay buffers at %s, %.1f ps of setup" $count [get_full_name $clock_pin] $slack]
+  puts [format "ECO useful skew: %d delay buffers at %s, %.1f ps of setup" $count $clock_name $slack]
 }
 
 # CLOCK SLEW EDIT
-if {$slow_clocks} { repair_clock_slew $clock_slew_limit 2 {} 0 }
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+foreach round {1 2} {
+  set grown 0
+  foreach net [slow_clock_nets $clock_slew_limit] {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr grown
+  }
+  puts "ECO clock slew round $round: $grown drivers grown"
+}
 
 # AXI_CLK TRUNK EDIT
 set trunk_nets {}

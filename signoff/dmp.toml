@@ -213,33 +213,21 @@ sources.VDD = [
   ["M7", 145.534, 25.000],
   ["M7", 145.534, 45.000],
   ["M7", 145.534, 65.000],
-  ["M7", 155.292, 5.000],
   ["M7", 155.292, 25.000],
   ["M7", 156.334, 65.000],
-  ["M7", 158.012, 5.000],
   ["M7", 158.012, 25.000],
-  ["M7", 160.732, 5.000],
   ["M7", 160.732, 25.000],
-  ["M7", 163.452, 5.000],
   ["M7", 163.452, 25.000],
-  ["M7", 166.172, 5.000],
   ["M7", 166.172, 25.000],
   ["M7", 167.134, 65.000],
-  ["M7", 168.892, 5.000],
   ["M7", 168.892, 25.000],
   ["M7", 177.934, 65.000],
-  ["M7", 179.970, 5.000],
   ["M7", 179.970, 25.000],
-  ["M7", 182.690, 5.000],
   ["M7", 182.690, 25.000],
-  ["M7", 185.410, 5.000],
   ["M7", 185.410, 25.000],
-  ["M7", 188.130, 5.000],
   ["M7", 188.130, 25.000],
   ["M7", 188.734, 65.000],
-  ["M7", 190.850, 5.000],
   ["M7", 190.850, 25.000],
-  ["M7", 193.570, 5.000],
   ["M7", 193.570, 25.000],
   ["M7", 199.534, 5.000],
   ["M7", 199.534, 25.000],
@@ -361,6 +349,7 @@ sources.VSS = [
   ["M7", 88.830, 155.000],
   ["M7", 88.830, 175.000],
   ["M7", 98.852, 15.000],
+  ["M7", 98.852, 55.000],
   ["M7", 98.852, 75.000],
   ["M7", 98.852, 115.000],
   ["M7", 98.852, 155.000],
@@ -368,10 +357,12 @@ sources.VSS = [
   ["M7", 99.630, 135.000],
   ["M7", 99.630, 175.000],
   ["M7", 101.572, 15.000],
+  ["M7", 101.572, 55.000],
   ["M7", 101.572, 75.000],
   ["M7", 101.572, 115.000],
   ["M7", 101.572, 155.000],
   ["M7", 104.292, 15.000],
+  ["M7", 104.292, 55.000],
   ["M7", 104.292, 75.000],
   ["M7", 104.292, 115.000],
   ["M7", 104.292, 155.000],
@@ -385,6 +376,7 @@ sources.VSS = [
   ["M7", 110.430, 155.000],
   ["M7", 110.430, 175.000],
   ["M7", 119.210, 115.000],
+  ["M7", 119.210, 135.000],
   ["M7", 119.210, 155.000],
   ["M7", 119.210, 175.000],
   ["M7", 121.230, 15.000],
@@ -392,15 +384,19 @@ sources.VSS = [
   ["M7", 121.230, 55.000],
   ["M7", 121.230, 75.000],
   ["M7", 121.930, 115.000],
+  ["M7", 121.930, 135.000],
   ["M7", 121.930, 155.000],
   ["M7", 121.930, 175.000],
   ["M7", 124.650, 115.000],
+  ["M7", 124.650, 135.000],
   ["M7", 124.650, 155.000],
   ["M7", 124.650, 175.000],
   ["M7", 127.370, 115.000],
+  ["M7", 127.370, 135.000],
   ["M7", 127.370, 155.000],
   ["M7", 127.370, 175.000],
   ["M7", 130.090, 115.000],
+  ["M7", 130.090, 135.000],
   ["M7", 130.090, 155.000],
   ["M7", 130.090, 175.000],
   ["M7", 132.030, 15.000],
@@ -408,6 +404,7 @@ sources.VSS = [
   ["M7", 132.030, 55.000],
   ["M7", 132.030, 75.000],
   ["M7", 132.810, 115.000],
+  ["M7", 132.810, 135.000],
   ["M7", 132.810, 155.000],
   ["M7", 132.810, 175.000],
   ["M7", 142.830, 15.000],
@@ -475,3 +472,4 @@ sources.VSS = [
   ["M7", 283.230, 35.000],
   ["M7", 283.230, 55.000],
 ]
+

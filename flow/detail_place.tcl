@@ -13,6 +13,14 @@ set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_buffer -location [list $pin_x 2.0]
 
+# TIE CELLS
+# Synthesis maps every constant to one tie cell of each kind, and the low one
+# drove 26 pins across the die in run r5 (1.6 ns of slew at sign-off). Each
+# load now gets a tie cell of its own beside it.
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+}
+
 # ELECTRICAL REPAIR
 # Case analysis also hides scan_en from repair_design, which left one buffer
 # driving all 11,264 scan enables in run r3 (a slew of 294 ns at sign-off).

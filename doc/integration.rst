@@ -6,8 +6,9 @@ Integration notes
 The chip carries eight instances, each serving two subcarriers. These notes list what the chip
 must provide to each instance and what it gets in return.
 
-Every figure below comes from run r3, the last full run, whose database is not signed off (its
-open items are on the sign-off pending list). The figures stand in the tables marked with the
+Every figure below comes from run r5, the closing run, whose database is not signed off: the
+port skew of ``clk`` at SS and the slew behind one tie cell stay open on the sign-off pending
+list. The figures stand in the tables marked with the
 run, so that the closing run can replace them there. The SRAMs have typical-only timing and power
 views, so every figure that rests on a path through a macro, on macro power or on the drop that
 it causes is an estimate.
@@ -72,12 +73,13 @@ Notes on the views:
   inside the block, so the SDC files serve the netlist with its SPEF and not the models. Times
   are in ps and loads in fF, as in the kit's Liberty.
 - Read back on ``dmp_logic.v`` with the SPEF, ``dmp_func.sdc`` gives the slacks that sign-off
-  reported for run r3 in ``func`` (setup -2.2 ps at SS, hold -7.0 ps at FF) to within 0.7 ps.
-  ``dmp_shift.sdc`` gives setup 4363 ps and hold 34.4 ps at SS, as the project's own shift SDC
-  does in a plain OpenROAD session. Sign-off reported 4401 ps and 6.4 ps for ``shift`` at SS
+  reported for run r5 in ``func`` (setup 4.1 ps at SS, hold 14.1 ps at SS and 3.3 ps at FF).
+  ``dmp_shift.sdc`` gives setup 4396.2 ps and hold 30.7 ps at SS, as the project's own shift SDC
+  does in a plain OpenROAD session. Sign-off reported 4407.5 ps and 14.1 ps for ``shift`` at SS
   with its own session settings, a difference that has not been traced.
 
-On run r3's database ``make handoff`` took 11 to 12 minutes on four threads (two runs).
+On run r3's database ``make handoff`` took 11 to 12 minutes on four threads (two runs). It ran
+last in run r5's ``make signoff``, and every view read back.
 
 Pins
 ====
@@ -99,13 +101,13 @@ Clocks
   synchronizers between them. Skew between the two pins adds to those paths, which the block's
   constraints take as aligned.
 - The block's own trees start at its ``clk`` and ``axi_clk`` pins. The ``axi_clk`` tree has a
-  trunk sized to the mean insertion of the ``clk`` tree. With extracted wires it runs behind, by
-  the offset in the table.
+  trunk matched to the mean insertion of the ``clk`` tree on extracted wires by the ECO stage.
+  The specification allows 20 ps either way at SS and FF.
 - Port budgets (the interface specification, port timing) count from the mean clock arrival at
   the block's registers, so a budget at the chip level adds that arrival to the figures there.
 - In scan shift both clocks run at 10 ns.
 
-.. list-table:: Clock insertion in ps (run r3)
+.. list-table:: Clock insertion in ps (run r5)
    :header-rows: 1
 
    * - corner
@@ -115,23 +117,23 @@ Clocks
      - ``clk`` tree in the model
      - ``axi_clk`` tree in the model
    * - SS
-     - 344.6
-     - 382.1
-     - +37.4
-     - 218.9 to 367.5
-     - 361.9 to 384.9
+     - 369.0
+     - 362.6
+     - -6.4
+     - 289.8 to 443.3
+     - 341.5 to 366.1
    * - TT
-     - 254.4
-     - 281.6
-     - +27.2
-     - 169.3 to 290.5
-     - 267.4 to 283.5
+     - 276.9
+     - 269.7
+     - -7.2
+     - 223.1 to 336.5
+     - 255.1 to 272.3
    * - FF
-     - 204.6
-     - 222.8
-     - +18.1
-     - 140.5 to 247.2
-     - 211.9 to 224.6
+     - 225.7
+     - 215.3
+     - -10.4
+     - 185.2 to 277.6
+     - 204.5 to 217.6
 
 The mean arrivals are sign-off's, over the registers and from the driving cell that the SDC puts
 at the clock port, so they include that buffer's delay into the pin. The model's figures count
@@ -179,42 +181,42 @@ and ``VSS`` are its M7 straps (the supply table under the pins). M8 and M9 belon
 - The worst drop lies at the statistics macros, which draw the most current in the narrowest
   area, so the M8 straps must not be thinned over the statistics column.
 
-.. list-table:: Power and drop (run r3)
+.. list-table:: Power and drop (run r5)
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - power on the workload, TT
-     - 124.0 mW
+     - 125.6 mW
      - sign-off power
    * - of it in the nine macros
      - 84.2 mW (estimate)
      - sign-off power
    * - of it in the clock network
-     - 10.3 mW
+     - 11.8 mW
      - sign-off power
    * - leakage
-     - 1.35 mW
+     - 1.36 mW
      - sign-off power
    * - drop on ``VDD``
-     - 1.52% (10.6 mV), at ``g_lane[2].u_stats`` (102.35, 68.21)
-     - sign-off ir, at 124 mW
+     - 1.57% (11.0 mV), at ``g_lane[0].u_stats`` (102.35, 157.87)
+     - sign-off ir, at 125.6 mW
    * - drop on ``VSS``
-     - 1.58% (11.0 mV), at ``g_lane[3].u_stats`` (102.35, 23.38)
-     - sign-off ir, at 124 mW
+     - 1.58% (11.1 mV), at ``g_lane[3].u_stats`` (102.35, 23.38)
+     - sign-off ir, at 125.6 mW
    * - SLVT cells
-     - 14,446 of 86,676 (16.7%)
-     - ``make check-vt`` on the final database
+     - 14,634 of 87,134 (16.8%)
+     - ``make check-final-vt`` on the final database
 
-Eight instances on the same workload draw about 0.99 W. The SLVT limit of
+Eight instances on the same workload draw about 1.0 W. The SLVT limit of
 32% of cells is a leakage budget shared across the eight instances. Every instance is the same
-layout, so the chip's share is the block's 16.7%.
+layout, so the chip's share is the block's 16.8%.
 
 Test
 ====
 
-.. list-table:: Scan chains (run r3)
+.. list-table:: Scan chains (run r5)
    :header-rows: 1
 
    * - chains
@@ -253,7 +255,9 @@ outside the block. The decoder's input stage fills it.
 Open items
 ==========
 
-Run r3's database is not signed off. Its views carry 62 shorts on M6 between ``VDD`` and
-``llr_data[127:64]`` at the notch's south edge, a setup miss of 2.2 ps at SS and a hold miss of
-7.0 ps at FF. The fixes are committed and not yet routed, so run r3's views serve trial
-integration only.
+Run r5's database is not signed off. At SS, 32 of the 490 port registers of ``clk`` lie more than
+50 ps from the mean arrival (worst 52.6 ps, late), so a chip budget at those ports has 2.6 ps less
+than the interface specification states. The constant outputs' buffers see up to 1.58 ns of
+slew behind one tie cell; their values are static, and the fix is committed and not yet routed.
+Every figure that rests on a path through an SRAM, on macro power or on the drop that it causes
+is an estimate, since the macros have typical-only views.

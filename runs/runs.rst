@@ -7,8 +7,10 @@ at SS (0.63 V, 100 C). Hold is read at SS up to run g1 and at SS and FF together
 Timing at placement uses placement-estimated parasitics and ideal clocks, and later stages their own
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
 full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
-placed databases of runs r3 and r4. The DRC column gives the router's own markers, and for run r3
-sign-off's DRC deck as well. Run r3's WNS and hold are sign-off's, with extracted parasitics.
+placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
+placement. Run r5 is the closing run. The DRC column gives the router's own markers, and for runs
+r3 and r5 sign-off's DRC deck as well. The WNS and hold of runs r3 and r5 are sign-off's, with
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +158,25 @@ sign-off's DRC deck as well. Run r3's WNS and hold are sign-off's, with extracte
      - as runs r3 and r4
      - 290.52 x 181.44
      - strap-keepout
+   * - t3 to t15
+     - 148f61c's placement (run r4) with the tree stage under trial
+     - clock tree, placement estimates
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - as run r4
+     - 290.52 x 181.44
+     - clock-tree-trials
+   * - r5
+     - 1fbe0f5 to cbb74e5, clean checkout beside the locked limits; sign-off at 8add63f
+     - GDS, hand-off views and the whole sign-off run (FAIL on two open rows)
+     - +4.1 (sign-off, SS)
+     - 0.000
+     - +3.3 (sign-off, FF); 4,523 hold buffers
+     - 0
+     - no router marker; sign-off routing, drc and lvs pass
+     - 77,571 synthesized, 87,136 placed
+     - 290.52 x 181.44
+     - closing-run

@@ -5,101 +5,105 @@ One instance takes two subcarriers (four symbol lanes) from the equalizer at 1 G
 and demaps them, returns the decision error to the equalizer, and delivers 24 soft bits per cycle
 to the FEC decoder through an interleaving crossbar and ping-pong buffers. It is one flat block in
 ASAP7 at 1.0 GHz with nine SRAM macros on an L-shaped outline. The design is **not signed off**.
-Run r3 took it from a clean checkout to GDS and a whole `signoff run`, whose verdict is FAIL
-on routing, drc, lvs, slack, clocks and electrical, each listed with its figure in
-`signoff/pending`. Fixes for the routing, DRC, LVS and electrical failures are committed and
-not yet routed.
+The closing run r5 took it from a clean clone to GDS, the hand-off views and a whole `signoff
+run`, whose verdict is SIGNOFF OPEN: 26 checks pass, routing, DRC, LVS, setup and hold in both
+modes, clock slew and IR drop among them, and two items stay open in `signoff/pending`. They are
+the port skew of `clk` at SS (52.6 ps against 50 ps) and the slew on the constant outputs'
+buffers, which one tie cell drives.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows run r3's final database (M1 to M7): the L and its notch, the column of
+The picture shows run r5's final database (M1 to M7): the L and its notch, the column of
 statistics macros, LLR banks 0 and 1 along the notch and banks 2 and 3 and the profile macro in
 the arm. `doc/layout_placed.png` shows the placed design of run p5.
 
 ## RTL freeze
 
 The RTL is frozen at commit 8c72190, whose `rtl/` equals that of 80c1308. Synthesis gives 77,571
-cells, 72,298 without buffers, with 11,145 flops and nine macros. The die is 290.52 x 181.44 um
-with the notch from (145.26, 72.36) to the northeast corner, and the scan-swapped netlist and the
-macros start placement at 46.0% of the L. From here on an RTL change needs a reason from a
+cells, 72,298 without buffers, with 11,145 flops and nine macros. The outline was fixed at the
+freeze and is stated in the floorplan script: a die of 290.52 x 181.44 um (52,712 um2, the locked
+goal) with the notch from (145.26, 72.36) to the northeast corner. The scan-swapped netlist and
+the macros start placement at 46.0% of the L. From here on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures are from run r3 (`runs/second-full-pass.rst`): a clean clone of commit 115c17d run to
-global routing, then continued at commit 02ea180 from detailed routing on, and its whole
-`signoff run` (`runs/signoff.csv`). The macros have typical-only views, so every path through
-them is an estimate.
+Figures are from run r5 (`runs/closing-run.rst`): a clean clone of the project beside its locked
+limits, built with `make signoff` in the build folder, the database of commit cbb74e5's flow, and
+its whole `signoff run` at commit 8add63f (`runs/signoff.csv`). The macros have typical-only
+views, so every path through them is an estimate.
 
-| target (specification) | measured (run r3) | status |
+| target (specification) | measured (run r5) | status |
 |---|---|---|
-| core clock 1.0 GHz, setup at SS with OCV | WNS -2.2 ps on 1 of 23,264 endpoints (sign-off, extracted) | open, in `signoff/pending` |
+| core clock 1.0 GHz, setup at SS with OCV | WNS +4.1 ps in `func` at SS (sign-off, extracted parasitics, 5% OCV, locked uncertainty) | met |
 | AXI clock 500 MHz | all `axi_clk` paths met | met |
-| hold at SS and FF, 8 ps uncertainty | -7.0 ps at FF on 1 endpoint (a statistics scan input); 956 hold buffers | open, in `signoff/pending` |
+| hold at SS and FF, 8 ps uncertainty | worst +3.3 ps (at FF in both modes); 4,195 hold buffers after the tree, 310 at global route, 16 in the ECO | met |
 | modes `func` and `shift` | both timed at SS, TT and FF; sdc, constrained, exceptions and corners pass | met |
-| port budgets (equalizer, decoder, AXI) | in the SDCs, counted from the mean clock arrival; 39 of 490 port registers of `clk` over sign-off's 50 ps port skew at SS (worst 58.9 ps) | open, in `signoff/pending` |
+| port budgets (equalizer, decoder, AXI) | in the SDCs, counted from the mean clock arrival; 32 of 490 port registers of `clk` over sign-off's 50 ps at SS (worst 52.6 ps), none at TT or FF | open, in `signoff/pending` |
 | throughput 24 LLRs per cycle | 24 (`FIGURE llrs_per_cycle`, workload run); gatesim 24 of 24 on both netlists | met |
 | carrier loop latency at most 12 cycles | 9 (`FIGURE loop_latency_cycles`, at the ports) | met |
-| crossbar latency at most 3 cycles | 3, by an assertion in every bench run and by the register-stage count of the final netlist | met |
-| L outline, 1.6:1 box, 30% notch, 46% start | die 290.52 x 181.44 um, notch from (145.26, 72.36); 46.0% at the floorplan, 49.5% of the L on the final database | met |
-| pin edges | floorplan check passes on the final database | met |
-| signals on M1 to M7 | routed on M2 to M7, 580 mm and 910,128 vias; 62 shorts on M6 at the notch's south-edge LLR pins, 8 DRC markers there, 1 LVS short | open, fix committed (M6 straps lowered) |
-| `axi_clk` trunk matched to `clk` (R10) | mean insertion +37.4 ps at SS and +18.1 ps at FF behind `clk`, extracted (+5.3 and +2.0 by the global-route estimate) | open: the trunk is sized on estimates |
-| clock slew | 164.5 ps at TT on 41 pins behind one statistics clock gate, against sign-off's 60 ps | open, in `signoff/pending` |
-| slew, capacitance, fanout | 11,374 scan enable pins over 320 ps: one buffer drove all of `scan_en` | open, fix committed (tree at placement) |
-| SLVT at most 32% of cells | 16.7% of 86,676 cells | met |
-| static IR drop 3% per rail | 1.58% (11.0 mV), sign-off's ir at the chip's M8 feed points with the workload's power (124 mW) | met |
+| crossbar latency at most 3 cycles | 3 (`FIGURE crossbar_latency_cycles` on all 4,096 words of the RTL workload, `make check-crossbar-latency`), the RTL assertion, and 3 register stages in the final netlist | met |
+| L outline, 1.6:1 box, 30% notch, 46% start | die 290.52 x 181.44 um (goal `die_area_um2` passes), notch from (145.26, 72.36); 49.9% of the L on the final database | met |
+| pin edges, strap keep-out | floorplan check passes on the final database (nearest strap 0.895 um from an LLR pin on M6) | met |
+| signals on M1 to M7 | routed on M2 to M7, 590.4 mm and 922,654 vias; no router marker, sign-off's routing, drc and lvs pass | met |
+| `axi_clk` trunk matched to `clk` (R10) | mean insertion -6.4 ps at SS and -10.4 ps at FF from `clk`'s, extracted, against the specification's 20 ps | met |
+| clock slew 60 ps at TT | 49.5 ps at the worst register clock pin at TT (sign-off); the tree stage repairs every clock pin over 45 ps at SS, the ECO stage over 70 ps | met |
+| slew, capacitance, fanout | 113 pins over 320 ps at SS, up to 1.58 ns: the constant outputs' buffers behind one tie cell; `scan_en` now has its tree | open, in `signoff/pending` |
+| SLVT at most 32% of cells | 16.8% of 87,134 cells | met |
+| static IR drop 3% per rail | 1.57% (11.0 mV) on `VDD` and 1.58% (11.1 mV) on `VSS`, sign-off's ir at the chip's M8 feed points with the workload's power (125.6 mW) | met |
 | full scan, eight chains | 1,576 or 1,577 flops on each `clk` chain, 109 on `axi_clk`; 200 bits shift through all eight on the final netlist | met |
-| about 50,000 cells (estimate) | 77,571 synthesized, 72,296 without buffers and ties; 11,145 flops | recorded |
+| about 50,000 cells (estimate) | 77,571 synthesized, 72,298 without buffers; 87,136 placed | recorded |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
 specification's 24 LLRs per cycle and nine macros, so the lane parameter stays at 4. The
 specification sets no limit on clock skew or insertion delay; `make check-clocks` reports them
-(run r3, extracted: `clk` 344.6 ps mean insertion and 138.0 ps skew at SS, 204.6 ps and 99.8 ps
+(run r5, extracted: `clk` 369.0 ps mean insertion and 135.8 ps skew at SS, 225.7 ps and 82.4 ps
 at FF).
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface specification and the review table (`doc/`).
+- The specification, the interface specification and the review table (`doc/`), with the clock
+  trees designed in the specification's clocking section.
 - The bit-exact reference model (`model/`) and the vectors that its generator writes
   (`tests/cases/`).
 - The whole RTL at four lanes (`rtl/`), with macro wrappers and the project's macro models
   (`tb/macros/`), frozen at commit 8c72190.
-- The self-checking bench (`tb/dmp_tb.sv`): twelve runs, all passing. `signoff run --only
-  lock,design,bench,coverage,mutants` passes in CI. On run r3's netlists sign-off's gatesim (24
-  of 24), equiv, rtl, structure and crossings pass.
+- The self-checking bench (`tb/dmp_tb.sv`): twelve runs, all passing, and the crossbar latency
+  monitor of `make check-crossbar-latency`. On run r5 sign-off's design, bench (16 of 16),
+  coverage, mutants, gatesim (24 of 24), equiv, rtl, structure and crossings pass.
 - Constraints for `func` and `shift` (`constraints/`), and the flow from synthesis to GDS
-  (`flow/`, `Makefile`): scan swap and stitching by location, the power grid, the clock tree
-  with the SRAM clock pins on the register tree and the `axi_clk` trunk, repair at SS and FF,
-  global routing with repair, detailed routing (at most 12 passes), an ECO stage on the routed
-  wires, fill, DEF, netlist and the GDS stream, and `make signoff`.
-- The project's own checks, each seen to fail on a bad input: floorplan, SLVT share, four-state
-  reset, scan flush, clock insertion and skew at SS and FF (`make check-clocks`), and the
-  crossbar's register stages on the netlist (`make check-crossbar`). All ran on run r3's final
-  database and passed.
-- IR drop (R7): sign-off's ir reads 1.58% on run r3 with the denser grid (core M5 straps at
-  2.7 um, M5 straps at 1.08 um over the statistics macros and banks).
+  (`flow/`, `Makefile`): the stated outline, scan swap and stitching by location, the power grid,
+  the clock tree stage (port repeaters, slew repair, group balance, SRAM taps, the `axi_clk`
+  trunk), repair at SS and FF in both modes, global routing with repair, detailed routing, the
+  ECO stage on extracted wires (trunk resize, useful skew, clock drivers, setup and hold repair,
+  reroute with a retry on pins without access), fill, DEF, netlist, the GDS stream, the
+  hand-off views (`make handoff`) and `make signoff`.
+- The project's own checks, each seen to fail on a bad input: floorplan with the strap keep-out,
+  SLVT share, four-state reset, scan flush, clock insertion, skew and the `axi_clk` offset
+  (`make check-clocks`), the crossbar's register stages on the netlist and its latency on RTL.
+  All passed on run r5's final database.
+- The integration notes (`doc/integration.rst`) with run r5's figures.
 
 Open:
 
-- The whole `signoff run` of run r3 failed (`signoff/pending`, `runs/second-full-pass.rst`):
-  - routing, drc and lvs: 62 shorts on M6 where the router reached the `llr_data[127:64]` pins
-    through V5 next to a VDD strap. The M6 straps now stand 0.94 um lower; not yet routed.
-  - electrical: `scan_en` drove 11,264 pins from one buffer, because case analysis hid it from
-    repair. The placement stage now builds its tree; not yet routed.
-  - slack: -2.2 ps setup at SS and -7.0 ps hold at FF, one endpoint each. The ECO stage found
-    them and stopped in its detailed route on a pin without access point (DRT-1231). It now
-    reroutes that pin's net and starts again, a path that has not yet run.
-  - clocks: port skew of `clk` up to 58.9 ps against 50 ps, and 164.5 ps of clock slew at TT
-    behind one statistics clock gate. Not yet addressed.
-- The `axi_clk` trunk runs 37 ps behind `clk` at SS on extracted wires, against 5 ps by the
-  estimate that sized it (R10).
-- The routed database of run r3 was carried to the final stage unchanged after the ECO stage
-  failed, and its `check_antennas` was ended from a debugger after 35 minutes on the scan enable
-  net; both are recorded in `runs/second-full-pass.rst`.
+- Port skew of `clk` at SS: 32 of 490 port registers more than 50 ps from the mean, worst
+  52.6 ps (lane 3's statistics valid bits, late). Three trees were tried: the stock tree of run
+  r3 (58.9 ps), thirteen trials on one placement (`runs/clock-tree-trials.rst`), and run r5's
+  designed tree, which balances early groups only. Late groups would need their own branch
+  moved up the tree.
+- The constant outputs (`llr_data[63:60]`, `[127:124]`, `axi_bresp[0]`, `axi_rresp[0]` and
+  others) hang on one tie cell of each polarity, which synthesis maps, so 113 buffer inputs see
+  up to 1.58 ns of slew at SS. The placement stage now gives each load its own tie cell
+  (`repair_tie_fanout`); that fix has not been routed.
+- The closing run ran in two processes and at advancing commits (`runs/closing-run.rst`): its
+  ECO stage crashed once on a bug that the test on run r3 had not met, and was resumed at the
+  fixed commit, from that stage on, with every earlier stage unchanged by its stamps.
+- The abstract (`make handoff`) obstructs M1 to M7 over the L and a 0.1 um strip along the
+  notch's inner edges, and leaves the rest of the notch free. Obstructions over the whole notch
+  would close the 131 LLR pins, which face it, to the chip (`doc/integration.rst`, Notch).
 - Mutant survivors: sign-off's mutants check catches 28 of 30 and 20 of 20 (bars 26 and 14). The
   two left are not seen at the ports. Bit 0 of lane 2's rounding sum held at 1 changes no result,
   since `(v + 64) >>> 7` then differs only where `v + 65` is a multiple of 128, which needs an odd
@@ -111,9 +115,24 @@ Open:
   behind it, in each of the 11 cycles that the commit's lock holds (edges t - 1 to t + 9) and
   one AXI cycle either side, so the read-back meets the copy for any turnaround from 1 to 11
   cycles, not only the frozen RTL's 6.
-- Setup paths that the repair left near zero: the statistics sums behind the macro reads and the
-  phasor table's loop registers, whose SRAM clock depends on how far its buffer sits from the
-  register tree.
+- The setup paths that were near zero in run r3 (the phasor table's `rising` registers behind
+  the core reset's port budget) missed by 28.5 ps on run r5's routed wires, because the balanced
+  tree clocks them 26 ps ahead of the mean. The ECO stage's useful skew moved their clocks, and
+  the tree stage does not yet do so itself.
+
+## Release 1.0
+
+Release 1.0 is commit 8add63f's sign-off of run r5's database (`runs/closing-run.rst`).
+`signoff run signoff/dmp.toml --release` on it reads **SIGNOFF FAIL**: 27 checks pass, and the
+two open rows of `signoff/pending` fail under the release bars, as they must:
+
+- clocks: port skew of `clk` at SS, 32 of 490 port registers over 50 ps, worst 52.6 ps;
+- electrical: 113 pins over 320 ps at SS, up to 1.58 ns, on the constant outputs' buffers behind
+  one tie cell.
+
+The block is therefore released for integration as not signed off. The hand-off views
+(`make handoff`) were built from that database and each was read back; the integration notes
+give its figures.
 
 ## Use
 

@@ -68,7 +68,7 @@ Notes on the views:
   which a chip tree can balance against.
 - The SDC files are written by ``write_sdc`` from a session that read the mode's SDC with all
   three corners loaded. The project's SDC counts port budgets from the registers' mean clock
-  arrival through a sign-off helper. The written files do not need it: each budget names the
+  arrival through a procedure that the sign-off tool supplies. The written files do not need it: each budget names the
   clock pin of the register nearest the mean at every corner (``-reference_pin``). Those pins are
   inside the block, so the SDC files serve the netlist with its SPEF and not the models. Times
   are in ps and loads in fF, as in the kit's Liberty.

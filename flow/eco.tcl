@@ -56,6 +56,9 @@ set trunk_change 0
 if {$trunk_step > 0} { set trunk_change [expr {int(round($offset_ss / $trunk_step))}] }
 set trunk_change [expr {min($trunk_change, [llength $trunk])}]
 
+# clock_pin_arrival, for one corner; both corners are loaded here.
+source flow/port_skew.tcl
+
 # CLOCK SLEW ON EXTRACTED WIRES
 # Sign-off holds clock pins to 60 ps at TT, about three quarters of the SS
 # figure on these wires, so a clock net with a pin over 70 ps at SS gets a
@@ -67,11 +70,21 @@ set clock_slew_limit 70.0
 set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
 puts "ECO $slow_clocks clock nets with a pin over $clock_slew_limit ps at SS"
 
+# PORT REGISTERS ON EXTRACTED WIRES
+# A port register more than 40 ps from the mean at SS is trimmed to within
+# 30 ps (sign-off allows 50 at every corner; SS is the widest).
+set port_skew_trigger 40.0
+set port_skew_target 30.0
+set port_skew_misses 0
+foreach corner {SS FF} {
+  incr port_skew_misses [report_port_skew before clk $corner $port_skew_trigger]
+}
+
 tee -file $report_dir/eco_before.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }
 
 # NOTHING TO MEND
-if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0} {
+if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && $port_skew_misses == 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
   file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
@@ -88,21 +101,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# PORT SKEW EDIT
+set skew_index 0
+set port_nets [trim_port_skew clk SS $port_skew_trigger $port_skew_target]
+
 # USEFUL SKEW
 # A register that misses setup by less than 60 ps while the paths that it
 # launches have 100 ps to spare takes delay buffers on its clock pin, about
 # 25 ps each at SS. Its clock stays within 40 ps after the mean, inside the
-# 50 ps that sign-off allows a port register. In run r5 this served the
-# phasor table's registers behind the core reset's port budget, which the
-# balanced tree clocked 26 ps ahead of the mean.
-proc clock_pin_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  return [expr {([$early arrival] + [$late arrival]) * 0.5e12}]
-}
+# 50 ps that sign-off allows a port register, counting 35 ps a buffer: in run
+# r5 two buffers were planned as 50 ps and gave 74 on the routed wires, and
+# left the phasor table's registers behind the core reset's port budget 47.9 ps
+# after the mean.
 set skew_mean [mean_clock_arrival clk SS]
-set skew_index 0
 # Every candidate is read before the first edit, since an edit frees the
 # timer's paths.
 set candidates {}
@@ -121,7 +132,7 @@ foreach candidate $candidates {
   set launched [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
   if {[llength $launched] && [[lindex $launched 0] slack] * 1e12 < 100.0} continue
   set room [expr {$skew_mean + 40.0 - [clock_pin_arrival $clock_pin]}]
-  set count [expr {min(int(ceil((5.0 - $slack) / 25.0)), int(floor($room / 25.0)))}]
+  set count [expr {min(int(ceil((5.0 - $slack) / 25.0)), int(floor($room / 35.0)))}]
   if {$count < 1} continue
   lappend delays [list $register_name $clock_name $count $slack]
 }
@@ -236,6 +247,10 @@ foreach inst [$block getInsts] {
 dict for {name net} $trunk_nets {
   if {[$block findNet $name] ne "NULL"} { dict set changed $name $net }
 }
+foreach name $port_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set changed $name $net }
+}
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -278,5 +293,6 @@ save_stage eco
 # SLACK ON THE NEW WIRES
 extract eco $build_dir/eco.spef
 report_slack after
+foreach corner {SS FF} { report_port_skew after clk $corner 50.0 }
 tee -file $report_dir/eco_after.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_after.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }

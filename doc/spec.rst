@@ -467,6 +467,17 @@ Clock trees
      nearest zero. ``axi_clk``'s mean insertion must lie within 20 ps of that of ``clk`` at SS and
      at FF, either way, which ``make check-clocks`` enforces. Within that offset the handshake
      between the clocks is repaired for hold with a few buffers at most.
+   - The balance on placement estimates leaves some groups late on the routed wires: in run r5,
+     32 port registers of ``clk`` lay up to 52.6 ps after the mean at SS, in the first subcarrier's
+     loop, the frame counter and lane 3's statistics. The ECO stage therefore reads every port
+     register on the extracted wires, as sign-off counts them (registers that end a path from an
+     input or start one to an output, clock ports aside), and trims each one more than 40 ps from
+     the mean at SS to within 30 ps. A late register's clock cell (its leaf buffer, or a buffer or
+     clock gate above it) moves from the output of the buffer that drives it to that buffer's
+     input, and gains that buffer's delay. Of the moves that bring every port register below the
+     cell within 30 ps, the one that mends the most late registers is taken, up to 600 registers
+     below the cell. An early register takes ``BUFx4`` delay buffers on its clock pin. Setup and
+     hold are repaired after the moves.
 
 Memories
 ========

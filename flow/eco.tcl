@@ -83,8 +83,14 @@ foreach corner {SS FF} {
 tee -file $report_dir/eco_before.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_before.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }
 
+# SLEW ON EXTRACTED WIRES
+# Sign-off holds every pin to the Liberty and SDC slew (320 ps at SS) on the
+# extracted wires; run r6 left 104 pins over at SS (see ELECTRICAL REPAIR).
+set slew_misses [sta::max_slew_violation_count]
+puts "ECO before: $slew_misses pins over their slew limit"
+
 # NOTHING TO MEND
-if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && $port_skew_misses == 0} {
+if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && $port_skew_misses == 0 && $slew_misses == 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
   file copy -force $build_dir/eco_before.spef $build_dir/eco.spef
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb.part
@@ -192,6 +198,8 @@ for {set i 0} {$i < -$trunk_change} {incr i} {
 }
 if {$trunk_change != 0} { puts "ECO axi_clk trunk changed by [expr {-$trunk_change}] buffers" }
 
+set slew_nets {}
+
 # REPAIR
 # The global routes are built again first, with the settings of the global
 # route stage: incremental routing on guides read from the database stopped
@@ -201,6 +209,46 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
 global_route -start_incremental
+
+# ELECTRICAL REPAIR
+# On run r6's extracted wires 104 pins missed the slew limit at SS: the scan
+# enables of clock gates that the tree stage's slew repair had copied (the
+# global route stage repairs with scan_en held, which hides those nets), and
+# long nets from flops of the crossbar's slot registers. scan_en is freed for
+# this repair, as in the placement stage. repair_design reads its own
+# estimates for the nets it weighs and left 69 of the 104 on run r6's
+# database, so each net still over the limit on the extracted wires then gets
+# a BUFx6f beside its driver, which takes the whole net.
+proc slew_violator_pins {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} { dict set pins $pin 1 }
+  }
+  close $channel
+  if {[sta::max_slew_violation_count] > 0 && ![dict size $pins]} { error "ECO: no slew violator read from $file" }
+  return [dict keys $pins]
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set slew_buffers 0
+foreach name [slew_violator_pins $report_dir/eco_slew_left.txt] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { puts "ECO slew: $name is not a cell pin and is left"; continue }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $slew_nets [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} { puts "ECO slew: [$net getName] has no cell driver and is left"; continue }
+  dict set slew_nets [$net getName] 1
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx6f_ASAP7_75t_R -location [list [microns $x] [microns $y]] \
+    -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_net_$slew_buffers
+  incr slew_buffers
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "ECO slew: $slew_buffers nets buffered at their drivers after repair_design"
+
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
@@ -293,6 +341,7 @@ save_stage eco
 # SLACK ON THE NEW WIRES
 extract eco $build_dir/eco.spef
 report_slack after
+puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit"
 foreach corner {SS FF} { report_port_skew after clk $corner 50.0 }
 tee -file $report_dir/eco_after.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }
 tee -file $report_dir/eco_after.txt -append { report_checks -path_delay min -group_path_count 20 -format end -corner FF }

@@ -8,9 +8,9 @@ Timing at placement uses placement-estimated parasitics and ideal clocks, and la
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
 full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
-placement. Run r5 is the closing run. The DRC column gives the router's own markers, and for runs
-r3 and r5 sign-off's DRC deck as well. The WNS and hold of runs r3 and r5 are sign-off's, with
-extracted parasitics.
+placement. Runs r5 and r6 are closing runs, and run r7 rebuilds run r6 from its ECO stage on. The
+DRC column gives the router's own markers, and for runs r3, r5 and r6 sign-off's DRC deck as well.
+The WNS and hold of runs r3, r5 and r6 are sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +180,16 @@ extracted parasitics.
      - 77,571 synthesized, 87,136 placed
      - 290.52 x 181.44
      - closing-run
+   * - r6
+     - ba86097, clean checkout beside the locked limits, one detached process
+     - GDS, hand-off views and the whole sign-off run (FAIL on electrical: 104 pins over the slew
+       limit at SS)
+     - +2.0 (sign-off, SS)
+     - 0.000
+     - +3.8 (sign-off); 4,314 hold buffers
+     - 0
+     - 1,622 router markers of the clock nets' double-spacing rule after the ECO's retries;
+       sign-off routing, drc and lvs pass
+     - 77,571 synthesized, 87,243 placed
+     - 290.52 x 181.44
+     - run-r6

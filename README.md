@@ -14,7 +14,7 @@ stamps (`runs/run-r6.rst`).
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows run r5's final database (M1 to M7): the L and its notch, the column of
+The picture shows run r6's final database (M1 to M7, `make picture-routed`): the L and its notch, the column of
 statistics macros, LLR banks 0 and 1 along the notch and banks 2 and 3 and the profile macro in
 the arm. `doc/layout_placed.png` shows the placed design of run p5.
 

@@ -100,3 +100,53 @@ The slew misses were read and the ECO stage given an electrical repair at commit
 ``repair_design`` with ``scan_en`` free, then a ``BUFx6f`` beside the driver of each net still
 over the limit. On run r6's ECO database, with its extracted wires, ``repair_design`` left 69 of
 the 104 pins, and the 45 nets behind them took a buffer each.
+
+Run r7
+======
+
+Run r7 is a fresh clone of commit 1bafefb beside the locked limits, with an empty home folder,
+whose build folder took run r6's databases up to detailed routing with their stamps (hard links;
+``md5sum -c`` on every stamp passed), so that ``make`` began at the ECO stage, whose script had
+changed. It ran as one detached process from 20:45 UTC, with the same command as run r6. It is
+therefore not a build from a clean checkout.
+
+ECO
+   .. code-block:: text
+
+      ECO before: 101 pins over their slew limit
+      (port skew, useful skew and trunk as in run r6)
+      [INFO RSZ-0038] Inserted 137 buffers in 83 nets.
+      ECO slew: 46 nets buffered at their drivers after repair_design
+      [INFO RSZ-0032] Inserted 20 hold buffers.
+      ECO 368 nets to route again
+      ECO u_crossbar.x1_llr[1]$_DFF_P_/SI has no access point: _006791_ is routed again
+      ECO after setup 1.3 ps, hold -16.4 ps, TNS 0.0 ps
+      ECO after: 4 pins over their slew limit
+      ECO after port skew of clk at SS: worst +38.2 ps ..., 0 of 490 port registers beyond 50.0 ps
+      ECO after port skew of clk at FF: worst +25.5 ps ..., 0 of 490 port registers beyond 50.0 ps
+
+   The router stopped once on the same pin as in run r6 (DRT-1231 on ``u_crossbar.x1_llr[1]``'s
+   scan input, in its third pass) and its second attempt ended with 812 markers of the same kind
+   as run r6's. The stage took 83 minutes.
+
+Sign-off
+   ``signoff run --release``: **SIGNOFF FAIL**, 27 checks pass, two fail:
+
+   - electrical: 4 pins over 320 ps at SS, none at TT or FF (run r6: 104 and 5), up to 340 ps:
+     ``_102160_/A``, ``_102164_/A``, and the slot flop ``x3_slots[12]``'s output with the scan
+     input of ``x2_slots[21]``. Their nets were under the limit before the ECO and rose on the
+     new wires; the repair buffers only nets already over the limit.
+   - slack: hold misses by 16.4 ps at FF (11.9 at TT, 5.2 at SS) in both modes on one scan path,
+     from ``u_profile.g_subcarrier[0].u_pending.constants[296]`` to the scan input of the
+     demapper's ``difference_s7[19]``, and a second endpoint at FF. The stage repaired hold on
+     the extracted wires of the nets that it did not touch and on no wires at all for those it
+     buffered, and the buffers beside the drivers made the new nets faster than that.
+
+   Port skew (at most 38.2 ps), clock slew (47.8 ps at TT), setup (+1.3 ps), routing, drc, lvs,
+   ir (1.58%) and power (125.5 mW) pass. 586.7 mm of wire, 918,256 vias, 87,429 placed cells.
+
+What the two runs leave for the ECO stage: the slew repair should buffer nets within a margin of
+the limit, not only those over it, and the hold repair needs parasitics for the nets that the
+stage rebuilds (a second extraction and hold round after routing, or estimates from the
+incremental global routes); the router's retry should start in a session of its own from the
+database saved before routing.

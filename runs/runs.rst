@@ -193,3 +193,15 @@ The WNS and hold of runs r3, r5 and r6 are sign-off's, with extracted parasitics
      - 77,571 synthesized, 87,243 placed
      - 290.52 x 181.44
      - run-r6
+   * - r7
+     - 1bafefb, run r6's databases up to detailed routing kept by their stamps, ECO stage onward
+     - GDS and sign-off with the release bars (FAIL on electrical, 4 pins at SS, and hold)
+     - +1.3 (sign-off, SS)
+     - 0.000
+     - -16.4 (sign-off, FF, one scan path); 20 hold buffers in the ECO
+     - 0
+     - 812 router markers of the clock nets' double-spacing rule after one ECO retry; sign-off
+       routing, drc and lvs pass
+     - 77,571 synthesized, 87,429 placed
+     - 290.52 x 181.44
+     - run-r6

@@ -8,9 +8,10 @@ ASAP7 at 1.0 GHz with nine SRAM macros on an L-shaped outline. The design is **n
 The closing run r6 took it from a clean clone to GDS, the hand-off views and a whole `signoff
 run`, whose verdict is SIGNOFF FAIL: 27 checks pass, port skew, clock slew, setup, hold, routing,
 DRC, LVS and IR drop among them, and one fails, electrical, with 104 pins over the 320 ps slew
-limit at SS (5 at TT and FF). The ECO stage has since been given an electrical repair, and run
-r7 rebuilds the database from the ECO stage on, with every earlier stage of run r6 kept by its
-stamps (`runs/run-r6.rst`).
+limit at SS (5 at TT and FF). The ECO stage has since been given an electrical repair. Run r7
+rebuilt the database from the ECO stage on, with every earlier stage of run r6 kept by its stamps,
+and its release sign-off also reads SIGNOFF FAIL: 4 pins over the slew limit at SS (none at TT or
+FF) and one scan path 16.4 ps short of hold at FF (`runs/run-r6.rst`).
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -49,7 +50,7 @@ typical-only views, so every path through them is an estimate.
 | signals on M1 to M7 | routed on M2 to M7, 586.2 mm and 913,652 vias; sign-off's routing (no violation, no short), drc and lvs pass; the router left 1,622 markers of the clock nets' double-spacing rule against the rails after its ECO retries | met, with the markers listed as a weakness |
 | `axi_clk` trunk matched to `clk` (R10) | mean insertion -7.8 ps at SS and -11.2 ps at FF from `clk`'s, extracted, against the specification's 20 ps | met |
 | clock slew 60 ps at TT | 47.6 ps at the worst register clock pin at TT (sign-off) | met |
-| slew, capacitance, fanout | 104 pins over 320 ps at SS and 5 at TT and FF: scan enables of copied clock gates (up to 526 ps) and long nets from the crossbar's slot flops; the tie cells' slew of run r5 is gone | open: repair committed in the ECO stage, run r7 |
+| slew, capacitance, fanout | 104 pins over 320 ps at SS and 5 at TT and FF: scan enables of copied clock gates (up to 526 ps) and long nets from the crossbar's slot flops; the tie cells' slew of run r5 is gone | open: run r7's ECO repair left 4 pins at SS, none at TT or FF |
 | SLVT at most 32% of cells | 16.8% of 86,961 cells | met |
 | static IR drop 3% per rail | 1.57% (11.0 mV) on `VDD` and 1.58% (11.1 mV) on `VSS`, sign-off's ir at the chip's M8 feed points with the workload's power (125.5 mW) | met |
 | full scan, eight chains | 1,576 or 1,577 flops on each `clk` chain, 109 on `axi_clk`; 200 bits shift through all eight on the final netlist | met |
@@ -100,8 +101,12 @@ Open:
 - Electrical: run r6's sign-off found 104 pins over the 320 ps slew limit at SS and 5 at TT and
   FF (scan enables of the clock gates that the tree stage's slew repair copied, up to 526 ps,
   and long nets from the crossbar's slot flops). The ECO stage now repairs slew on the extracted
-  wires (commit 1bafefb); run r7, from the ECO stage on run r6's routed database, has not yet
-  given its verdict.
+  wires (commit 1bafefb). Run r7, from the ECO stage on run r6's routed database, left 4 pins
+  over at SS (up to 340 ps) and none at TT or FF: the repair buffers only nets already over the
+  limit, and four others rose on the new wires.
+- Hold in run r7: one scan path (`u_profile...constants[296]` to the demapper's
+  `difference_s7[19]` scan input) misses by 16.4 ps at FF in both modes, because the ECO stage
+  repairs hold before the nets that it buffered have wires; it needs a round on the new wires.
 - The ECO stage's router stopped twice in run r6 on pins without an access point and started
   again in the same session; the third attempt ended with 1,622 markers of the clock nets'
   double-spacing rule against the rails, which grew with each attempt. Sign-off's routing check

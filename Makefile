@@ -124,6 +124,7 @@ check-floorplan-case: $(BUILD)/detail_place.odb
 	grep -q '^FAIL notch' $(LOGS)/check_floorplan_case.log
 	grep -q '^FAIL macro orientation' $(LOGS)/check_floorplan_case.log
 	grep -q '^FAIL pin sides' $(LOGS)/check_floorplan_case.log
+	grep -q '^FAIL pin tracks: llr_data\[70\] on M5 off its tracks' $(LOGS)/check_floorplan_case.log
 	grep -q '^FAIL strap keep-out' $(LOGS)/check_floorplan_case.log
 
 power-sources: $(BUILD)/pdn.odb

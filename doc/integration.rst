@@ -90,7 +90,9 @@ The equalizer interface is on the west edge, lane 0 at the north. The LLR stream
 inner edges of the notch: ``llr_data[63:0]`` on its west edge, ``llr_data[127:64]`` on its south
 edge, and ``llr_valid``, ``llr_last`` and ``llr_ready`` at the inner corner. AXI, clocks, resets
 and scan are on the south edge. Pins on the die edge sit inside it, and those on the notch edges
-sit half a pin length inside the L, so each pin touches its edge.
+sit half a pin length inside the L, so each pin touches its edge. Every pin's centre line lies on
+a routing track of its layer (M4 pins on an M4 track, M5 pins on an M5 track), which the
+floorplan check enforces.
 
 .. include:: pin_table.rst
 

@@ -2,9 +2,35 @@ source flow/load.tcl
 open_stage macros
 lassign [outline] width height notch_x notch_y margin
 
+# The nearest track of a routing layer to a point, in um, across the layer's
+# preferred direction: x on a vertical layer, y on a horizontal one.
+proc nearest_track {layer_name x y} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+    set at [dbu $x]
+  } else {
+    set tracks [$grid getGridY]
+    set at [dbu $y]
+  }
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $at) < abs($best - $at)} { set best $track }
+  }
+  if {[$layer getDirection] eq "VERTICAL"} { return [list [microns $best] $y] }
+  return [list $x [microns $best]]
+}
+
 # Pins of one edge, spread evenly between two points along it. Pins on the
-# die edge are pulled inside it; those on the notch edges are given as their
-# centres, half a pin length inside the L.
+# die edge are pulled inside it and onto their layer's tracks by the pin
+# placer; those on the notch edges are given as their centres, half a pin
+# length inside the L, and are put on the nearest track here, since the placer
+# keeps such a location as it is. Run r9's notch pins kept theirs: 66 of them
+# lay between two tracks, the router warned that they had no pin on its grid
+# (DRT-0421), and its second ECO pass stopped on the connectivity of one of
+# them (DRT-0206, llr_data[67]).
 proc spread {names layer x0 y0 x1 y1 {where die}} {
   set count [llength $names]
   set index 0
@@ -14,7 +40,7 @@ proc spread {names layer x0 y0 x1 y1 {where die}} {
     if {$where eq "die"} {
       place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     } else {
-      place_pin -pin_name $name -layer $layer -location $location
+      place_pin -pin_name $name -layer $layer -location [nearest_track $layer {*}$location]
     }
     incr index
   }

@@ -129,6 +129,34 @@ foreach bterm [$block getBTerms] {
 }
 report "pin sides" $problems
 
+# PIN TRACKS
+# Each signal pin's centre line lies on a track of its layer, across the
+# layer's direction, so that the router finds its access on the grid
+# (DRT-0421 warns of a pin off it).
+set problems {}
+set tech [[ord::get_db] getTech]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} { lappend problems "[$bterm getName] on [$layer getName], a layer with no tracks"; continue }
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+      }
+      if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+        lappend problems [format "%s on %s off its tracks at %.3f um" [$bterm getName] [$layer getName] [microns $centre]]
+      }
+    }
+  }
+}
+report "pin tracks" $problems
+
 # STRAP KEEP-OUT
 # Supply shapes on a pin's layer and the layer above stand clear of the pin by
 # that layer's spacing to wide metal, its minimum width and one pitch, room for

@@ -1,6 +1,6 @@
 # Bank 0 moved into the notch, a statistics macro turned upside down, an
-# equalizer pin moved to the north edge and the top core M6 VDD strap raised
-# into the LLR pins on the notch's south edge.
+# equalizer pin moved to the north edge, the top core M6 VDD strap raised
+# into the LLR pins on the notch's south edge, and an LLR pin set off its track.
 set block [ord::get_db_block]
 lassign [outline] width height notch_x notch_y margin
 foreach inst [$block getInsts] {
@@ -30,3 +30,10 @@ lassign $top_strap swire box
 set rise [expr {$pin_bottom + [dbu 0.045] - [$box yMax]}]
 odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $rise}] [$box xMax] [expr {[$box yMax] + $rise}] STRIPE
 odb::dbSBox_destroy $box
+
+# One LLR pin on the notch's south edge set half a track pitch off its M5
+# track, as run r9's pin placement left 66 of the notch pins.
+set pin_box [[lindex [[$block findBTerm {llr_data[70]}] getBPins] 0] getBBox]
+place_pin -pin_name {llr_data[70]} -layer M5 -location [list \
+  [expr {[microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] + 0.024}] \
+  [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]

@@ -49,18 +49,18 @@ detailed_placement
 # SCAN ORDER
 # The chains follow the tree from here on (flow/scan_order.tcl). The hold
 # split before the new order is kept for comparison.
-estimate_parasitics -placement
+estimate_and_read -placement
 hold_split "stitched order" FF 0.0 $report_dir/hold_split_stitched.txt
 order_scan_chains $report_dir/scan_chains.tsv
 
 # REPAIR AT THE TREE
 # Both corners are loaded, so hold is repaired where it binds, at FF.
-estimate_parasitics -placement
+estimate_and_read -placement
 repair_design
 repair_timing -setup -repair_tns 100
 # What the repair of the logic leaves is mended by delaying the capturing
 # leaves of the tree (flow/setup_skew.tcl), and the logic is repaired again.
-skew_for_setup clk BUFx4_ASAP7_75t_L 20.0 10.0 3 20.0 {estimate_parasitics -placement}
+skew_for_setup clk BUFx4_ASAP7_75t_L 20.0 10.0 3 20.0 {estimate_and_read -placement}
 repair_timing -setup -repair_tns 100
 # Hold is repaired to the locked 8 ps uncertainty with no margin of its own:
 # the specification gives none, and the global route and ECO stages repair
@@ -84,7 +84,7 @@ check_supplies
 
 save_stage cts
 
-estimate_parasitics -placement
+estimate_and_read -placement
 file delete $report_dir/cts_timing.txt
 tee -file $report_dir/cts_timing.txt -append { report_worst_slack -max }
 tee -file $report_dir/cts_timing.txt -append { report_worst_slack -min }

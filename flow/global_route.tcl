@@ -19,7 +19,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # REPAIR AT GLOBAL ROUTE
 # Each round legalizes its new cells and routes again only the nets that
 # moved.
-estimate_parasitics -global_routing
+estimate_and_read -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # buffers and the new routes: this stage hands the routed stages a design
 # that meets setup on its own estimates.
 foreach {round margin} {1 5 2 2} {
-  estimate_parasitics -global_routing
+  estimate_and_read -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin $margin
   unset_dont_use $hold_cells
   repair_timing -hold
@@ -38,7 +38,7 @@ foreach {round margin} {1 5 2 2} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing_$round.rpt
-  estimate_parasitics -global_routing
+  estimate_and_read -global_routing
   puts [format "GR repair round %d: setup %.2f ps, hold %.2f ps" $round [worst_slack -max] [worst_slack -min]]
 }
 
@@ -48,7 +48,7 @@ check_supplies
 
 save_stage global_route
 
-estimate_parasitics -global_routing
+estimate_and_read -global_routing
 file delete $report_dir/global_route_timing.txt
 tee -file $report_dir/global_route_timing.txt -append { report_worst_slack -max }
 tee -file $report_dir/global_route_timing.txt -append { report_worst_slack -min }

@@ -73,6 +73,19 @@ proc read_constraints {sdc} {
   }
 }
 
+# The SDC's port budgets count from a register chosen, when the SDC is read,
+# as nearest to the clock's mean arrival on the parasitics loaded then, so a
+# stage reads the SDC again whenever it estimates them anew. Read on a
+# database with no parasitics loaded, global route's SDC of trial k11 took a
+# register 51 ps after the mean on its wires as the reference and put a setup
+# miss of 34.5 ps on the input paths from rst_n, which read again on those
+# wires met with 8.9 ps.
+proc estimate_and_read {kind} {
+  global sdc_func
+  estimate_parasitics $kind
+  read_constraints $sdc_func
+}
+
 proc check_constraints {} {
   tee -variable messages -quiet { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
   puts -nonewline $messages

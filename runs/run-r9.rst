@@ -109,5 +109,22 @@ What the run showed
 - Found by the run and mended in the flow, not yet run: the port registers of the setup-skewed
   loop leaf (commit 6fb84f0). With that bound, trial k11 leaves setup at -34.5 ps at global route
   on the same input paths, so the target of setup met at global route is open again.
-- Found by the run and open: the second ECO pass's router stop (DRT-0206) on ``llr_data[67]``,
+- Found by the run: the second ECO pass's router stop (DRT-0206) on ``llr_data[67]``,
   and the first pass's hold miss after the port-register trim.
+
+After the run
+=============
+
+- The port pin of ``llr_data[67]`` is one of the 66 notch pins that the router found off its grid
+  (DRT-0421): its centre line, x = 155.985 um, lies between the M5 tracks at 155.964 and 156.012
+  um, and the 24 nm pin holds neither. The pin placer keeps a location given without
+  ``-force_to_die_boundary`` as it is, and ``flow/pins.tcl`` gave the notch pins their evenly
+  spread centres. Since commit 0de1046 each notch pin is put on the nearest track of its layer,
+  and the floorplan check's ``pin tracks`` fails on run r9's placement (127 notch pins off a
+  track's centre) and passes on the new one. That the off-grid pin caused the DRT-0206 stop is
+  the likely reading, not a proven one: the stop was not reproduced on a database with the pins
+  on their tracks.
+- Trial k11's -34.5 ps at global route on the input paths was the global route stage's reference
+  register, chosen by the SDC on a database with no parasitics loaded; with the SDC read again on
+  each estimate (commit c082cb6, trial k12) global route ends at +3.16 ps
+  (``runs/tree-and-hold-recovery.rst``).

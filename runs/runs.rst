@@ -10,7 +10,7 @@ full passes from a clean checkout. Run c1 is the floorplan check with the strap 
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
 placement. Runs r5, r6 and r8 are closing runs, run r9 a closing run that stopped in its ECO stage, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
-on cropped copies of run r8's routed database, and probe x8 run r9's second ECO pass again. Trials k1 to k11 are runs of the stages from the
+on cropped copies of run r8's routed database, and probe x8 run r9's second ECO pass again. Trials k1 to k13 are runs of the stages from the
 clock tree to global route on run r8's placement, and screens s1 to s20 runs of the tree builder
 alone on it. The
 DRC column gives the router's own markers, and for runs r3, r5, r6 and r8 sign-off's DRC deck as
@@ -393,6 +393,28 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - -34.50
      - -0.300
      - +0.02; 719 and 60 buffers
+     - 0
+     - not routed
+     - not counted
+     - 290.52 x 181.44
+     - tree-and-hold-recovery
+   * - k12
+     - k11 with the SDC read again after each estimate of the parasitics (trial, c082cb6)
+     - global route
+     - +3.16
+     - 0.000
+     - +0.02; 719 and 60 buffers
+     - 0
+     - not routed
+     - 83,720 at global route
+     - 290.52 x 181.44
+     - tree-and-hold-recovery
+   * - k13
+     - k12 with launching clock cells moved up the tree for 30 ps of setup (trial, not adopted)
+     - global route
+     - -9.65
+     - -0.019
+     - +0.03; 76, 118 and 1 buffers
      - 0
      - not routed
      - not counted

@@ -116,6 +116,39 @@ k11, k8 with the setup skew held to the port window
    route estimates): worst +52.8 ps at SS with 58 beyond 40 ps, +36.5 ps at FF, against run r8's
    +46.3 ps with 79 beyond 40 ps (which its ECO stage trimmed to 39.0 ps) and run r9's +72.0 ps.
 
+k12, k11 with the SDC read again on each new estimate of the parasitics
+   The SDC counts the port budgets from the register nearest the clock's mean arrival when it is
+   read (``at_mean_arrival``). The global route stage read it on its database before any
+   parasitics were loaded, and took a register of the second subcarrier's lane 1 demapper whose
+   clock, on global route estimates, arrives about 51 ps after the mean of 406.0 ps at SS (479.6
+   ps on the late side): k11's input paths from ``rst_n`` and ``eq_sym_valid`` were timed
+   against it. Read
+   again on k11's global route database with its own estimates loaded, the SDC takes another
+   register, and the worst input path into the ``rising`` registers meets with +8.9 ps; the
+   worst path left, -28.8 ps, runs from the second subcarrier's loop gains (``active_kp``,
+   launched below the shift registers' clock gate, 97 ps after the mean) into ``rising[2]``,
+   which had 15.2 ps on the tree stage's placement estimates. In k12 the tree and global route
+   stages read the SDC after each estimate (``estimate_and_read`` in ``flow/load.tcl``, commit
+   c082cb6); the tree stage is k11's to the hold buffer. Global route's repair ends its first
+   round at -1.35 ps and its second at +3.16 ps of setup, with hold at +0.02 ps, no overflow,
+   719 hold buffers at the tree and 60 at global route, and 83,720 cells. Port registers on
+   global route estimates as in k11 (worst +52.8 ps at SS, 58 beyond 40 ps; +36.5 ps at FF),
+   for the ECO stage's trim.
+
+k13, k12 with the launching registers brought earlier at the tree stage
+   After the setup skew, a clock cell (leaf buffer, clock gate or a buffer above one, at most 600
+   registers below it) moved above the buffer that drives it, the move of the ECO stage's port
+   trim, where a register below it started a path with less than 30 ps of setup on placement
+   estimates and every register below kept 30 ps on the paths it captured, deepest cells first,
+   up to three rounds: 36 moves of 19 to 37 ps, among them the leaves below both subcarriers'
+   shift registers' clock gates (the second subcarrier's ``active_kp`` leaf 24.5 ps earlier),
+   the two loop-weight gates and leaves below lane clock gates. The hold repair at the tree then
+   found 671 endpoints short (357 on D, 219 on SI, 95 at macros) and mended them with 76
+   buffers; global route added 118 and 1. Setup at global route: -16.19 ps after the first round
+   and -9.65 ps after the second, on ``rising[1]`` and ``rising[2]`` of the second subcarrier's
+   loop, worse than k12's +3.16 ps. Why the earlier launch left these paths worse at global route
+   was not traced. Not adopted; the procedure is not in the flow.
+
 Screens of the tree builder
 ===========================
 

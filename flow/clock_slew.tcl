@@ -77,7 +77,15 @@ proc repair_clock_slew {limit rounds refresh} {
         $iterm disconnect
         $iterm connect $clone_net
       }
-      $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      # A copy of a buffer that a port drives stays beside it: the port's net
+      # is driven from outside the block, and run r10's copy of clk's first
+      # root buffer, placed at its far sinks 100 um from the port, put 84 ps
+      # of port wire in front of half the tree.
+      if {$copy && [llength [$clone_input getBTerms]]} {
+        $clone setLocation $origin_x $origin_y
+      } else {
+        $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      }
       $clone setPlacementStatus PLACED
     }
     uplevel #0 $refresh

@@ -454,7 +454,9 @@ Clock trees
      to ``BUFx16f``, and after that a copy of its driver, on the same input, that takes the far half
      of its sinks. A copy keeps the sinks at their depth in the tree, also below a clock gate or a
      root buffer, whose load grows by one buffer input; only a gate's own output, which no copy can
-     serve, gets a buffer in front of its far half, which adds a stage to the paths below it. The 45 ps at SS leaves
+     serve, gets a buffer in front of its far half, which adds a stage to the paths below it. A
+     copy goes to the centre of the sinks that it takes, except a copy of the buffer that a clock
+     port drives, which stays beside that buffer so that the port's net stays short. The 45 ps at SS leaves
      room for the routed wires at TT, where slews were about three quarters of those at SS in run
      r3. The ECO stage repeats the repair on the extracted wires for any net with a pin over 70 ps
      at SS.

@@ -149,6 +149,22 @@ k13, k12 with the launching registers brought earlier at the tree stage
    loop, worse than k12's +3.16 ps. Why the earlier launch left these paths worse at global route
    was not traced. Not adopted; the procedure is not in the flow.
 
+k14, the tree and global route stages of commit b6597ec on run r10's placement
+   Run r10 (commit c082cb6, with the notch pins on their tracks) placed the design anew, and its
+   tree ended the balance at a mean of 439.2 ps at SS on placement estimates, against 389.7 ps in
+   run r9. The clock slew repair had copied ``clk``'s first root buffer, whose input the ``clk``
+   port drives, and placed the copy at the centre of the sinks that it took, about 100 um from
+   the port on the port's own net: half the tree started 84 ps after the port. Commit b6597ec
+   keeps such a copy beside the buffer. k14 runs the tree, tree repair and global route stages of
+   that commit on run r10's placed database, as run r11 does: balance mean 389.2 ps, mean
+   insertion 392.5 ps at SS and 239.0 ps at FF after the tree repair stage, six leaves delayed for
+   setup, 46 hold buffers at the tree (1,136 endpoints short at FF, among them the input paths
+   from the equalizer ports, 81 ps at worst) and 1 in shift, 158 and 1 at global route. Setup at
+   global route: -15.58 ps after the first round and -12.53 ps after the second, on the input path
+   from ``rst_n`` into the second subcarrier's ``rising[1]`` (405 ps from the port to the
+   register, 61 ps of it one repeater on the wire from the ports' corner), with the SDC read on
+   the stage's own estimates.
+
 Screens of the tree builder
 ===========================
 

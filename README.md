@@ -72,7 +72,7 @@ trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`)
 | `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | not extracted; 177.3 ps on global route estimates (trial k8; run r8: 147.1 ps) | missed, pending |
 | clock network power | 11.8 mW | at most 10.0 mW | not measured (no final database) | open |
 | power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
-| setup WNS at global route | -5.7 ps | 0 or better | +3.11 ps in run r9, whose setup skew then put port registers 70 ps after the mean; -34.5 ps with the skew held to the port window (trial k11, the flow of commit 6fb84f0) | open |
+| setup WNS at global route | -5.7 ps | 0 or better | +3.11 ps in run r9, whose setup skew then put port registers 70 ps after the mean; with the skew held to the port window and the SDC read on the stage's own estimates, +3.16 ps on run r8's placement (trial k12) and -12.53 ps on the current flow's (trial k14) | open |
 | sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | not reached | open |
 | router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r9: none after detailed routing and the first ECO pass | met |
 | one run, one commit | two processes, two commits | one process at one commit | run r9: one process at commit 7762296, stopped in the second ECO pass | open |
@@ -137,6 +137,10 @@ Closed:
   split: 4,620 endpoints under its 10 ps margin, 3,262 of them scan inputs crossing leaves
   (`runs/tree-and-hold-recovery.rst`). Run r9: 277 hold buffers after the tree and 126 at global
   route, against run r8's 4,195 and 100.
+- The clock slew repair's copy of a port-driven root buffer stays beside it (commit b6597ec):
+  run r10's copy, placed at its far sinks 100 um from the port, put 84 ps of port wire in front
+  of half the tree and raised the mean after the balance from 389 to 439 ps at SS on placement
+  estimates (`runs/tree-and-hold-recovery.rst`, trial k14).
 - The router's stops on a routed database (DRT-1231): a wire end that the first session saved on
   a routing window's edge inside a pin. The ECO stage routes such nets again in whole
   (`flow/route_split_ends.tcl`, `runs/route-split-ends.rst`); run r9's first ECO pass routed five
@@ -145,20 +149,22 @@ Closed:
 Open:
 
 - Release 2.1 (above): run r9 stopped in its second ECO pass, when the router failed its
-  connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). The stop
-  repeats on a copy of the first pass's database; the net's wire and driver are unchanged from
-  the first pass, which checked them clean. The cause was not traced. Its first ECO pass left hold at -28.8 ps at FF on scan inputs of the 51
-  registers that the port-register trim pulled 42.8 ps earlier, for the second pass to repair.
-- Port registers and setup skew: run r9's tree stage gave the second subcarrier's loop leaf
-  three delays for its input paths, and its port registers lay 70 ps after the mean on the
-  extracted wires, beyond the specification's 50 ps, with no move for the trim. Commit 6fb84f0
-  holds that skew within 20 ps of the mean for port registers; with it, setup at global route is
-  -34.5 ps on the input paths from `rst_n` and `eq_sym_valid` into the phasor table (trial k11),
-  and the ECO stage has to close them. Not run past global route. Those paths start at
-  `eq_sym_valid & rst_n`, which the RTL gates into the symbol path (no symbol is taken while the
-  core reset is low), with 400 and 500 ps input budgets, and cross the die through long-wire
-  buffers to the second subcarrier's loop; the 5% OCV on the unshared insertion of the capture
-  register and of the budgets' reference register costs them about 40 ps.
+  connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). That pin
+  was one of 66 notch pins off the router's grid (DRT-0421): the pin placer kept their evenly
+  spread centres between two tracks. Since commit 0de1046 the notch pins sit on their layer's
+  tracks and the floorplan check's `pin tracks` holds every pin there (it fails on run r9's
+  placement and on the bad case). That this was the stop's cause is likely, not shown: no run
+  with the new pins has reached the second ECO pass yet. Run r9's first ECO pass also left hold
+  at -28.8 ps at FF on scan inputs of the 51 registers that the port-register trim pulled 42.8 ps
+  earlier, for the second pass to repair.
+- Setup at global route: trial k11's -34.5 ps on the input paths from `rst_n` and
+  `eq_sym_valid` was the SDC's reference register for the port budgets, chosen when global route
+  read the SDC with no parasitics loaded, 51 ps after the mean. The tree and global route stages
+  now read the SDC again on each new estimate (commit c082cb6); trial k12, on run r8's placement,
+  ends global route at +3.16 ps. On the placement of the current flow (trial k14, commit b6597ec)
+  global route ends at -12.53 ps on the input path from `rst_n` into the second subcarrier's
+  loop: the gate that joins `rst_n` and `eq_sym_valid` sits 55 um east of both the port and the
+  loop, and the path runs 405 ps from the port to the register, for the ECO stage to close.
 - Insertion and skew targets of release 2.1 (`signoff/pending`): twenty settings of the tree
   builder leave the mean insertion at 385 to 390 ps on placement estimates; reaching 300 ps needs
   a tree that the project builds itself below the clock gates, which was not tried.
@@ -217,7 +223,7 @@ place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | every stage from a clean build to GDS, the own checks on the final database, the whole `signoff run` and the hand-off views |
 | `make release` | `signoff run --release` on the final database, with the release bars |
 | `make check-clocks`, `make check-crossbar` | insertion delay, skew and the `axi_clk` offset of both trees at SS and FF; the crossbar's register stages, and its latency on every word of the RTL workload run (`make check-crossbar-latency`) |
-| `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, strap keep-out, macro orientation and channels, layers and chains; SLVT share |
+| `make check-floorplan`, `make check-vt` | utilization over the L, notch, pin sides, pins on their tracks, strap keep-out, macro orientation and channels, layers and chains; SLVT share |
 | `make power-sources` | feed points for the IR analysis from the power grid |
 | `make handoff` | the chip's views of the final database (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) in `build/dmp/handoff/`, each read back; `make signoff` runs it last |
 | `make pin-table RUN=...`, `make notes-tables RUN=...` | the pin tables and the figure tables of the integration notes from one build folder's final database, hand-off views and release sign-off |

@@ -165,6 +165,15 @@ k14, the tree and global route stages of commit b6597ec on run r10's placement
    register, 61 ps of it one repeater on the wire from the ports' corner), with the SDC read on
    the stage's own estimates.
 
+k15, k14 with timing-driven global placement
+   Global placement with ``-timing_driven`` (13 minutes against about one), then the stages of
+   commit b6597ec to global route, from run r11's power grid database. The tree came out deeper:
+   balance mean 442.2 ps, mean insertion 452.0 ps at SS and 279.8 ps at FF after the tree repair
+   stage (k14: 392.5 and 239.0 ps), with 303 hold buffers at the tree and 34 at global route.
+   Setup at global route: -15.47 ps and then -14.52 ps, now on the second subcarrier's demapper
+   (``weighted[14]`` from the loop weights, ``active_w``); the input path from ``rst_n`` into
+   the loop is no longer among the worst. Not adopted.
+
 Screens of the tree builder
 ===========================
 

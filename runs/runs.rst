@@ -10,8 +10,8 @@ full passes from a clean checkout. Run c1 is the floorplan check with the strap 
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
 placement. Runs r5, r6 and r8 are closing runs, run r9 a closing run that stopped in its ECO stage, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
-on cropped copies of run r8's routed database, and probe x8 run r9's second ECO pass again. Trials k1 to k15 are runs of the stages from the
-clock tree to global route on run r8's placement (k14 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
+on cropped copies of run r8's routed database, and probe x8 run r9's second ECO pass again. Trials k1 to k16 are runs of the stages from the
+clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
 alone on it. The
 DRC column gives the router's own markers, and for runs r3, r5, r6 and r8 sign-off's DRC deck as
 well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extracted parasitics.
@@ -437,6 +437,17 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - -14.52
      - -0.019
      - +0.01; 303 and 34 buffers
+     - 0
+     - not routed
+     - not counted
+     - 290.52 x 181.44
+     - tree-and-hold-recovery
+   * - k16
+     - k14 with the tree stage's setup repair at a 20 ps margin (trial, not adopted)
+     - global route
+     - -16.08
+     - -0.037
+     - +0.02; 1,183, 1 in shift, 184 and 10 buffers
      - 0
      - not routed
      - not counted

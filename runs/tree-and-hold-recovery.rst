@@ -174,6 +174,14 @@ k15, k14 with timing-driven global placement
    (``weighted[14]`` from the loop weights, ``active_w``); the input path from ``rst_n`` into
    the loop is no longer among the worst. Not adopted.
 
+k16, k14 with the tree stage's logic repair at a 20 ps setup margin
+   On the paths that fail at global route the tree stage's placement estimates were 32 to 40 ps
+   optimistic (k11 and k12), so both of its setup repairs ran with ``-setup_margin 20``, from
+   k14's tree. The setup skew then delayed 3 leaves (k14: 6), and the hold repair at the tree
+   needed 1,183 buffers and 1 in shift (k14: 46 and 1); global route added 184 and 10. Setup at
+   global route: -20.20 ps and then -16.08 ps (TNS -36.7 ps), on the first subcarrier's lane 0
+   derotator (``phasor[15]``), worse than k14. Not adopted.
+
 Screens of the tree builder
 ===========================
 

@@ -146,7 +146,16 @@ proc trim_port_skew {clock corner trigger target} {
   puts [format "ECO port skew of %s at %s: %d port registers, mean %.1f ps, %d late and %d early by more than %.1f ps" \
     $clock $corner [dict size $offset] $mean [llength $late] [llength $early] $trigger]
   # Every move is chosen before the first edit, since an edit frees the
-  # timer's paths.
+  # timer's paths. A move connects a clock cell on the register's path (its
+  # leaf buffer, or a buffer or clock gate above it) to the input of a buffer
+  # one or more buffers above it, never past a clock gate, and the cell gains
+  # the delay between the two inputs. Of the moves that bring every port
+  # register below the cell within the target, the one that mends the most
+  # late registers is taken; where none does, the one that brings the worst
+  # of them nearest the mean, if that is within the trigger. In run r11 a
+  # leaf of lane 3's statistics window gate lay 108.8 ps after the mean at SS,
+  # behind two copies of the gate's slew repair, and no move of one buffer
+  # reached it.
   set covered {}
   set moves {}
   foreach item [lsort -real -decreasing -index 1 $late] {
@@ -156,6 +165,8 @@ proc trim_port_skew {clock corner trigger target} {
     set cell [clock_driver_inst $net]
     set chosen {}
     set best 0
+    set fallback {}
+    set fallback_worst 1e9
     for {set level 0} {$level < 8 && $cell ne "NULL"} {incr level} {
       set input [clock_input_iterm $cell]
       if {$input eq "NULL"} break
@@ -163,22 +174,34 @@ proc trim_port_skew {clock corner trigger target} {
       if {$parent eq "NULL"} break
       set below [clock_sinks_below $cell]
       if {[llength $below] > $::port_skew_max_sinks} break
-      if {[regexp {^BUF} [[$parent getMaster] getName]]} {
-        set gain [expr {[clock_pin_arrival [get_pins [$parent getName]/Y] $corner] - [clock_pin_arrival [get_pins [$parent getName]/A] $corner]}]
+      set blocked 0
+      foreach sink $below { if {[dict exists $covered $sink]} { set blocked 1; break } }
+      set above $parent
+      set at_cell [clock_pin_arrival [get_pins [$input getName]] $corner]
+      while {!$blocked && $above ne "NULL" && [regexp {^BUF} [[$above getMaster] getName]]} {
+        set above_input [$above findITerm A]
+        set gain [expr {$at_cell - [clock_pin_arrival [get_pins [$above_input getName]] $corner]}]
         set fits 1
         set mended 0
+        set worst 0.0
         foreach sink $below {
-          if {[dict exists $covered $sink]} { set fits 0; break }
           if {![dict exists $offset $sink]} continue
           set before [dict get $offset $sink]
           set after [expr {$before - $gain}]
-          if {$after > $target || $after < -$target} { set fits 0; break }
+          set worst [expr {max($worst, abs($after))}]
+          if {$after > $target || $after < -$target} { set fits 0 }
           if {$before > $trigger} { incr mended }
         }
-        if {$fits && $mended > $best} { set chosen [list $cell $parent $gain $below]; set best $mended }
+        if {$fits && $mended > $best} { set chosen [list $cell $above $gain $below]; set best $mended }
+        if {!$fits && $worst <= $trigger && $worst < $fallback_worst} {
+          set fallback [list $cell $above $gain $below]
+          set fallback_worst $worst
+        }
+        set above [clock_driver_inst [$above_input getNet]]
       }
       set cell $parent
     }
+    if {![llength $chosen]} { set chosen $fallback }
     if {![llength $chosen]} {
       puts [format "ECO port skew: no move found for %s, %+.1f ps" $name $d]
       continue
@@ -209,13 +232,20 @@ proc trim_port_skew {clock corner trigger target} {
     dict set nets [$old_net getName] 1
     puts [format "ECO port skew: %s moved above %s, %.1f ps earlier for %d clock pins (worst %s, %+.1f ps)" \
       $cell_name $parent_name $gain $count $name $d]
-    set loads 0
-    foreach iterm [$old_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    if {$loads == 0} {
+    # Buffers between the two that are left without loads go.
+    while {$old_net ne $new_net} {
+      set loads 0
+      foreach iterm [$old_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads > 0} break
+      set driver [clock_driver_inst $old_net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set next_net [[$driver findITerm A] getNet]
+      set driver_name [$driver getName]
       dict unset nets [$old_net getName]
-      odb::dbInst_destroy $parent
+      odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
-      puts "ECO port skew: $parent_name left without loads and removed"
+      puts "ECO port skew: $driver_name left without loads and removed"
+      set old_net $next_net
     }
   }
   global skew_index

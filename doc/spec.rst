@@ -493,10 +493,12 @@ Clock trees
      register on the extracted wires, as sign-off counts them (registers that end a path from an
      input or start one to an output, clock ports aside), and trims each one more than 40 ps from
      the mean at SS to within 30 ps. A late register's clock cell (its leaf buffer, or a buffer or
-     clock gate above it) moves from the output of the buffer that drives it to that buffer's
-     input, and gains that buffer's delay. Of the moves that bring every port register below the
+     clock gate above it) moves from the output of the buffer that drives it to the input of that
+     buffer or of a buffer further up, never past a clock gate, and gains the delay between the
+     two; buffers left without loads go. Of the moves that bring every port register below the
      cell within 30 ps, the one that mends the most late registers is taken, up to 600 registers
-     below the cell. An early register takes ``BUFx4`` delay buffers on its clock pin. Setup and
+     below the cell; where none does, the one that brings the worst of them nearest the mean, if
+     within 40 ps. An early register takes ``BUFx4`` delay buffers on its clock pin. Setup and
      hold are repaired after the moves.
 
 Memories

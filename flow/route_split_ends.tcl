@@ -32,16 +32,17 @@ proc split_end_nets {} {
         set box [$shape getBox]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         set layer [[$shape getTechLayer] getName]
-        if {$x1 - $x0 > $y1 - $y0} {
-          set y [expr {($y0 + $y1) / 2}]
-          foreach x [list $x0 $x1] {
-            if {[dict exists $gcell_lines x $x]} { lappend ends [list $layer $x $y] }
-          }
-        } elseif {$y1 - $y0 > $x1 - $x0} {
-          set x [expr {($x0 + $x1) / 2}]
-          foreach y [list $y0 $y1] {
-            if {[dict exists $gcell_lines y $y]} { lappend ends [list $layer $x $y] }
-          }
+        # Both ends of a piece are read along both axes: in run r11 a 3 nm M2
+        # piece, from the gcell line to a via inside the pin, was taller than
+        # long, and read by its shape alone it hid the end that stopped the
+        # router (DRT-1231).
+        set y [expr {($y0 + $y1) / 2}]
+        foreach x [list $x0 $x1] {
+          if {[dict exists $gcell_lines x $x]} { lappend ends [list $layer $x $y] }
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        foreach y [list $y0 $y1] {
+          if {[dict exists $gcell_lines y $y]} { lappend ends [list $layer $x $y] }
         }
       }
     }

@@ -8,7 +8,7 @@ Timing at placement uses placement-estimated parasitics and ideal clocks, and la
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
 full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
-placement. Runs r5, r6 and r8 are closing runs, run r9 a closing run that stopped in its ECO stage, and run r7 rebuilds run r6 from its ECO stage on. Probes
+placement. Runs r5, r6 and r8 are closing runs, runs r9 and r11 closing runs that stopped in their ECO stage, run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
 on cropped copies of run r8's routed database, and probe x8 run r9's second ECO pass again. Trials k1 to k16 are runs of the stages from the
 clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
@@ -477,6 +477,30 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - 77,571 synthesized, 83,810 at global route
      - 290.52 x 181.44
      - run-r9
+   * - r10
+     - c082cb6, a clean clone beside the locked limits, one detached process (release 2.1 attempt)
+     - global route, stopped by hand: the slew repair's copy of the root buffer on the port's net
+       put the balance mean at 439.2 ps at SS on placement estimates
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not counted
+     - 290.52 x 181.44
+     - run-r11
+   * - r11
+     - b6597ec, a clean clone beside the locked limits, one detached process (release 2.1 attempt)
+     - first ECO pass, failed on its marker check (1,536 markers after a retry on DRT-1231); no
+       final database, no verdict
+     - -12.53 at global route (estimates); -20.9 before the first ECO pass (extraction, SS)
+     - -0.024 at global route; -0.057 before the first ECO pass
+     - -29.3 before the first ECO pass (FF); 46, 1 in shift, 158, 1 and 691 buffers
+     - 0
+     - none after detailed routing; 1,536 after the first ECO pass's retry
+     - 77,571 synthesized
+     - 290.52 x 181.44
+     - run-r11
    * - x8
      - run r9's second ECO pass run again on a copy of its first pass's database (probe)
      - second ECO pass, stopped by the router (DRT-0206 on ``llr_data[67]``), as in run r9

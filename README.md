@@ -11,9 +11,10 @@ verdicts read **SIGNOFF PASS**: 29 checks pass under the release bars, and 28 in
 whose record check writes `runs/signoff.csv` rather than compare it. Its stages up to detailed
 routing ran at commit f9c94ba and the rest at commit f232331, which changed only the ECO stage
 and what follows it (`runs/run-r8.rst`). That database is release 2.0. The flow has since been
-changed to recover the hold buffers and setup that the clock tree cost (release 2.1, open): the
-first clean run of it, run r9 at commit 7762296, stopped in its second ECO pass and made no
-release (`runs/run-r9.rst`).
+changed to recover the hold buffers and setup that the clock tree cost (release 2.1, open): its
+clean runs r9 (commit 7762296) and r11 (commit b6597ec) stopped in their ECO stage and made no
+release (`runs/run-r9.rst`, `runs/run-r11.rst`); what stopped them is mended in the flow since
+and has not yet been run end to end.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -60,22 +61,23 @@ typical-only views, so every path through them is an estimate.
 
 ## Release 2.1: clock tree and hold recovery (open)
 
-The job's own targets, beside the locked limits, on the frozen RTL. Run r9 stopped before its final
-database, so the figures that need one are not measured; the others are the best of runs and
-trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`).
+The job's own targets, beside the locked limits, on the frozen RTL. Runs r9 and r11 stopped before
+a final database, so the figures that need one are not measured; the others are from the runs and
+trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
+`runs/run-r11.rst`).
 
 | figure | release 2.0 (run r8) | target | measured | status |
 |---|---|---|---|---|
-| hold buffers over the whole flow | 4,334 | at most 1,500 | run r9: 277 after the tree, none in shift, 126 at global route, 422 in the first ECO pass (825); its second pass did not finish | open |
+| hold buffers over the whole flow | 4,334 | at most 1,500 | run r11: 46 and 1 in shift at the tree, 158 and 1 at global route, 691 in the first ECO pass (897), which then stopped; run r9: 825 to the end of its first ECO pass | open |
 | placed cells | 87,459 | at most 84,500 | run r9: 83,810 at global route; no final count | open |
-| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | not extracted; 406.0 ps on global route estimates in run r9 (run r8: 405.6 ps on the same estimates); best 398.1 ps (trial k10) | missed, pending |
+| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires (the ECO stage's mean, before the stage; `make check-clocks` not run, no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
 | `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | not extracted; 177.3 ps on global route estimates (trial k8; run r8: 147.1 ps) | missed, pending |
 | clock network power | 11.8 mW | at most 10.0 mW | not measured (no final database) | open |
 | power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
-| setup WNS at global route | -5.7 ps | 0 or better | +3.11 ps in run r9, whose setup skew then put port registers 70 ps after the mean; with the skew held to the port window and the SDC read on the stage's own estimates, +3.16 ps on run r8's placement (trial k12) and -12.53 ps on the current flow's (trial k14) | open |
+| setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
 | sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | not reached | open |
-| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r9: none after detailed routing and the first ECO pass | met |
-| one run, one commit | two processes, two commits | one process at one commit | run r9: one process at commit 7762296, stopped in the second ECO pass | open |
+| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed (mended in commit 6e88001) | met; DRT-1231 open |
+| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296) and r11 (b6597ec): one process each, both stopped in the ECO stage | open |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
@@ -148,7 +150,16 @@ Closed:
 
 Open:
 
-- Release 2.1 (above): run r9 stopped in its second ECO pass, when the router failed its
+- Release 2.1 (above): run r11 (commit b6597ec) stopped in its first ECO pass. The router
+  stopped on DRT-1231 at a scan enable whose wire ended on a gcell line in a 3 nm M2 piece that
+  the split-end scan read as vertical, and the retry in the same session left 1,536 markers, on
+  which the stage failed. The pass also found a leaf below lane 3's statistics window gate 108.8
+  ps after the mean at SS on the extracted wires, beyond the port window, that no single move of
+  the trim reached. Commit 6e88001 reads wire ends along both axes (the scan then finds that net on
+  run r11's routed database), and commit 2d16dfd lets the trim move a cell above several buffers
+  (on run r11's global route database it brings the worst port register from +110.2 to +39.8 ps
+  at SS). Neither has been run through an ECO pass on routed wires yet. Run r9 stopped in its
+  second ECO pass, when the router failed its
   connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). That pin
   was one of 66 notch pins off the router's grid (DRT-0421): the pin placer kept their evenly
   spread centres between two tracks. Since commit 0de1046 the notch pins sit on their layer's

@@ -70,8 +70,8 @@ trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
 |---|---|---|---|---|
 | hold buffers over the whole flow | 4,334 | at most 1,500 | run r11: 46 and 1 in shift at the tree, 158 and 1 at global route, 691 in the first ECO pass (897), which then stopped; run r9: 825 to the end of its first ECO pass | open |
 | placed cells | 87,459 | at most 84,500 | run r9: 83,810 at global route; no final count | open |
-| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires (the ECO stage's mean, before the stage; `make check-clocks` not run, no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
-| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | not extracted; 177.3 ps on global route estimates (trial k8; run r8: 147.1 ps) | missed, pending |
+| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
+| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r11: 146.9 ps at SS and 106.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 177.3 ps on global route estimates (trial k8) | missed, pending |
 | clock network power | 11.8 mW | at most 10.0 mW | not measured (no final database) | open |
 | power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
 | setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |

@@ -40,7 +40,11 @@ subcarrier's loop (trial k14 ran the same stages on the same inputs with the sam
 Detailed routing
 ----------------
 
-17:31 to 18:36 UTC, no marker (``ROUTE detail_route: 0 markers``), 925,606 vias.
+17:31 to 18:36 UTC, no marker (``ROUTE detail_route: 0 markers``), 925,606 vias. The clock check
+(``scripts/clock_tree.tcl``, run after the stop on the routed database with the first ECO pass's
+extraction, ``eco_before.spef``): ``clk`` 372.1 ps mean insertion and 146.9 ps skew (334.1 to 481.0
+ps) at SS, 228.7 ps and 106.7 ps at FF; ``axi_clk`` +13.5 ps from ``clk``'s mean at SS and -1.2 ps
+at FF, within the specification's 20 ps.
 
 First ECO pass
 --------------

@@ -150,9 +150,13 @@ proc trim_port_skew {clock corner trigger target} {
   # leaf buffer, or a buffer or clock gate above it) to the input of a buffer
   # one or more buffers above it, never past a clock gate, and the cell gains
   # the delay between the two inputs. Of the moves that bring every port
-  # register below the cell within the target, the one that mends the most
-  # late registers is taken; where none does, the one that brings the worst
-  # of them nearest the mean, if that is within the trigger. In run r11 a
+  # register below the cell within the target, the one with the fewest clock
+  # pins below it is taken, and of those the one that mends the most late
+  # registers, so that the trim stays local: on run r11's routed wires the
+  # rule of the most mended took lane 3's statistics leaf up two balance
+  # buffers with 247 clock pins, and the paths into them then missed setup by
+  # up to 44 ps. Where no move fits, the one that brings the worst register
+  # nearest the mean is taken, if that is within the trigger. In run r11 a
   # leaf of lane 3's statistics window gate lay 108.8 ps after the mean at SS,
   # behind two copies of the gate's slew repair, and no move of one buffer
   # reached it.
@@ -165,6 +169,7 @@ proc trim_port_skew {clock corner trigger target} {
     set cell [clock_driver_inst $net]
     set chosen {}
     set best 0
+    set best_sinks 0
     set fallback {}
     set fallback_worst 1e9
     for {set level 0} {$level < 8 && $cell ne "NULL"} {incr level} {
@@ -192,7 +197,11 @@ proc trim_port_skew {clock corner trigger target} {
           if {$after > $target || $after < -$target} { set fits 0 }
           if {$before > $trigger} { incr mended }
         }
-        if {$fits && $mended > $best} { set chosen [list $cell $above $gain $below]; set best $mended }
+        if {$fits && ($best == 0 || [llength $below] < $best_sinks || ([llength $below] == $best_sinks && $mended > $best))} {
+          set chosen [list $cell $above $gain $below]
+          set best $mended
+          set best_sinks [llength $below]
+        }
         if {!$fits && $worst <= $trigger && $worst < $fallback_worst} {
           set fallback [list $cell $above $gain $below]
           set fallback_worst $worst

@@ -496,9 +496,9 @@ Clock trees
      clock gate above it) moves from the output of the buffer that drives it to the input of that
      buffer or of a buffer further up, never past a clock gate, and gains the delay between the
      two; buffers left without loads go. Of the moves that bring every port register below the
-     cell within 30 ps, the one that mends the most late registers is taken, up to 600 registers
-     below the cell; where none does, the one that brings the worst of them nearest the mean, if
-     within 40 ps. An early register takes ``BUFx4`` delay buffers on its clock pin. Setup and
+     cell within 30 ps, the one with the fewest registers below the cell is taken, and of those
+     the one that mends the most late registers, up to 600 registers below the cell; where none
+     fits, the one that brings the worst of them nearest the mean, if within 40 ps. An early register takes ``BUFx4`` delay buffers on its clock pin. Setup and
      hold are repaired after the moves.
 
 Memories

@@ -146,7 +146,10 @@ Closed:
 - The router's stops on a routed database (DRT-1231): a wire end that the first session saved on
   a routing window's edge inside a pin. The ECO stage routes such nets again in whole
   (`flow/route_split_ends.tcl`, `runs/route-split-ends.rst`); run r9's first ECO pass routed five
-  of them again and did not stop. Every routing stage now stops on a router marker.
+  of them again and did not stop. Every routing stage now stops on a router marker. Run r11's
+  first ECO pass stopped on one that the scan missed (a piece shorter than its width), and the
+  scan now reads both ends of every piece along both axes (commit 6e88001, not yet run through an
+  ECO pass).
 
 Open:
 

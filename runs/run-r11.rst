@@ -88,13 +88,41 @@ it:
 Hold buffers up to the stop: 46 and 1 at the tree, 158 and 1 at global route, 691 in the first
 ECO pass (897), against run r8's 4,195, 2, 100, 21 and 16.
 
+Probe x9: the first ECO pass again, at commit d7880de
+=====================================================
+
+The first ECO pass of commit d7880de (the split-end scan along both axes, the trim above several
+buffers) ran on a copy of run r11's routed database, 19:54 to 20:50 UTC, at eight routing threads.
+
+.. code-block:: text
+
+   ECO port skew: clkbuf_leaf_21_clk moved above delaybuf_31_clk, 83.7 ps earlier for 247 clock pins (worst g_lane[3].u_stats.entry_valid[19]$_SDFFE_PP0P_/CLK, +108.8 ps)
+   [INFO RSZ-0032] Inserted 904 hold buffers.
+   ECO 2087 nets to route again
+   ROUTE eco: 0 markers
+   ECO after setup -2.1 ps, hold -20.9 ps, TNS -3.8 ps; shift hold 4.1 ps
+   ECO after: 0 pins over their slew limit
+   ECO after port skew of clk at SS: worst -70.8 ps at g_lane[3].u_stats.entry_valid[21]$_SDFFE_PP0P_/CLK, mean 370.7 ps, 1 of 491 port registers beyond 50.0 ps
+   ECO after port skew of clk at FF: worst +42.8 ps at u_llr_buffer.output_payload[118]$_DFF_P_/CLK, mean 227.8 ps, 0 of 491 port registers beyond 50.0 ps
+
+The scan found eight split-end nets, ``net1506`` among them, the router did not stop and left no
+marker. The trim's rule of the most mended chose the highest move, a leaf buffer with 247 clock
+pins above two balance buffers, which overshot: one window register ended 70.8 ps before the mean
+at SS, and the paths into the moved registers took useful-skew delays for up to 44.1 ps of setup.
+Commit f92d860 takes the fitting move with the fewest clock pins instead; on run r11's routed
+database with its extraction it chooses the two window leaves (84.5 ps for 8 pins, 36.1 ps for 11
+pins). On the pass's own extraction of its routed result it left setup at -2.1 ps at SS (the second
+subcarrier's ``rising`` registers) and hold at -20.9 ps at FF, for the second pass.
+
 What the runs showed
 ====================
 
 - Closed by the runs: the notch pins on their tracks (no DRT-0421), and the root copy beside its
   buffer (mean insertion back to 392.5 ps at SS on placement estimates).
-- Found and mended in the flow, not yet run: the port-register trim above several buffers
-  (2d16dfd) and the split-end scan along both axes (6e88001).
+- Found and mended in the flow: the split-end scan along both axes (6e88001), through which probe
+  x9 routed run r11's first ECO pass with no stop and no marker, and the port-register trim above
+  several buffers (2d16dfd), whose choice of the most local move (f92d860) has not yet run through
+  an ECO pass.
 - Open: setup at global route (-12.53 ps, ``signoff/pending``), and whether the second ECO pass's
   stop of run r9 (DRT-0206 on an off-grid pin) is gone with the pins on their tracks, since no run
   has reached a second ECO pass since.

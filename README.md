@@ -76,7 +76,7 @@ trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
 | power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
 | setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
 | sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | not reached | open |
-| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed (mended in commit 6e88001) | met; DRT-1231 open |
+| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), probe x9 ran that pass again with no stop and no marker | met |
 | one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296) and r11 (b6597ec): one process each, both stopped in the ECO stage | open |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
@@ -148,8 +148,8 @@ Closed:
   (`flow/route_split_ends.tcl`, `runs/route-split-ends.rst`); run r9's first ECO pass routed five
   of them again and did not stop. Every routing stage now stops on a router marker. Run r11's
   first ECO pass stopped on one that the scan missed (a piece shorter than its width), and the
-  scan now reads both ends of every piece along both axes (commit 6e88001, not yet run through an
-  ECO pass).
+  scan now reads both ends of every piece along both axes (commit 6e88001): probe x9 ran that
+  pass again with no stop and no marker.
 
 Open:
 
@@ -161,7 +161,11 @@ Open:
   the trim reached. Commit 6e88001 reads wire ends along both axes (the scan then finds that net on
   run r11's routed database), and commit 2d16dfd lets the trim move a cell above several buffers
   (on run r11's global route database it brings the worst port register from +110.2 to +39.8 ps
-  at SS). Neither has been run through an ECO pass on routed wires yet. Run r9 stopped in its
+  at SS). Probe x9 ran run r11's first ECO pass again with both: no router stop and no marker,
+  setup -2.1 ps and hold -20.9 ps left for the second pass; its trim took the highest move (247
+  clock pins, 83.7 ps) and overshot one register to 70.8 ps before the mean, so commit f92d860
+  takes the most local move that fits. That rule and the second ECO pass have not been run on
+  routed wires since. Run r9 stopped in its
   second ECO pass, when the router failed its
   connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). That pin
   was one of 66 notch pins off the router's grid (DRT-0421): the pin placer kept their evenly

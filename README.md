@@ -212,8 +212,9 @@ Open:
 
 ## Releases
 
-Release 2.1 has not been made: its run r9 (commit 7762296) stopped in the ECO stage
-(`runs/run-r9.rst`).
+Release 2.1 has not been made: its runs r9 (commit 7762296) and r11 (commit b6597ec) stopped in
+the ECO stage (`runs/run-r9.rst`, `runs/run-r11.rst`), and run r10 (commit c082cb6) was stopped
+at global route.
 
 Release 2.0 is run r8's database (`runs/run-r8.rst`), built from the flow of commit f232331 (the
 repository at commit 6670ac0): `signoff run signoff/dmp.toml --release` on it reads **SIGNOFF

@@ -114,6 +114,28 @@ database with its extraction it chooses the two window leaves (84.5 ps for 8 pin
 pins). On the pass's own extraction of its routed result it left setup at -2.1 ps at SS (the second
 subcarrier's ``rising`` registers) and hold at -20.9 ps at FF, for the second pass.
 
+Probe x10: the first ECO pass again, at commit 14e673c
+======================================================
+
+The same pass with the most local move of commit f92d860, on another copy of run r11's routed
+database, 20:52 to 21:50 UTC.
+
+.. code-block:: text
+
+   ECO port skew: clkbuf_3_2_0_g_lane\[3\].u_stats.u_clock_gate_window.gated_clk moved above clock_copy_96, 84.5 ps earlier for 8 clock pins (worst g_lane[3].u_stats.entry_valid[19]$_SDFFE_PP0P_/CLK, +108.8 ps)
+   ECO port skew: clkbuf_3_6_0_g_lane\[3\].u_stats.u_clock_gate_window.gated_clk moved above clock_copy_78, 36.1 ps earlier for 11 clock pins (worst g_lane[3].u_stats.entry_valid[21]$_SDFFE_PP0P_/CLK, +58.2 ps)
+   [INFO RSZ-0032] Inserted 692 hold buffers.
+   ECO 1638 nets to route again
+   ROUTE eco: 0 markers
+   ECO after setup -2.4 ps, hold -12.0 ps, TNS -4.3 ps; shift hold 7.2 ps
+   ECO after: 0 pins over their slew limit
+   ECO after port skew of clk at SS: worst +41.4 ps at u_llr_buffer.output_payload[118]$_DFF_P_/CLK, mean 371.5 ps, 0 of 491 port registers beyond 50.0 ps
+   ECO after port skew of clk at FF: worst +38.9 ps at u_llr_buffer.output_payload[118]$_DFF_P_/CLK, mean 228.3 ps, 0 of 491 port registers beyond 50.0 ps
+
+No router stop and no marker; every port register within the specification's 50 ps of the mean
+at SS and FF on the pass's own extraction; setup -2.4 ps at SS and hold -12.0 ps at FF left for
+the second pass, which was not run.
+
 What the runs showed
 ====================
 
@@ -121,8 +143,9 @@ What the runs showed
   buffer (mean insertion back to 392.5 ps at SS on placement estimates).
 - Found and mended in the flow: the split-end scan along both axes (6e88001), through which probe
   x9 routed run r11's first ECO pass with no stop and no marker, and the port-register trim above
-  several buffers (2d16dfd), whose choice of the most local move (f92d860) has not yet run through
-  an ECO pass.
-- Open: setup at global route (-12.53 ps, ``signoff/pending``), and whether the second ECO pass's
-  stop of run r9 (DRT-0206 on an off-grid pin) is gone with the pins on their tracks, since no run
-  has reached a second ECO pass since.
+  several buffers (2d16dfd) with the choice of the most local move (f92d860), through which probe
+  x10 ran that pass with no marker and every port register within 50 ps of the mean.
+- Open: setup at global route (-12.53 ps, ``signoff/pending``), and the second ECO pass: whether
+  it closes the first pass's setup and hold (-2.4 and -12.0 ps in probe x10) and whether run r9's
+  stop there (DRT-0206 on an off-grid pin) is gone with the pins on their tracks, since no run has
+  reached a second ECO pass since.

@@ -10,7 +10,7 @@ full passes from a clean checkout. Run c1 is the floorplan check with the strap 
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
 placement. Runs r5, r6 and r8 are closing runs, runs r9 and r11 closing runs that stopped in their ECO stage, run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
-on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, and probe x9 run r11's first ECO pass. Trials k1 to k16 are runs of the stages from the
+on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, and probes x9 and x10 run r11's first ECO pass. Trials k1 to k16 are runs of the stages from the
 clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
 alone on it. The
 DRC column gives the router's own markers, and for runs r3, r5, r6 and r8 sign-off's DRC deck as
@@ -507,6 +507,17 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - -2.1 after the pass (its own extraction, SS)
      - -0.004
      - -20.9 (FF); 904 hold buffers
+     - 0
+     - none after the pass (no DRT-1231 stop)
+     - as run r11
+     - 290.52 x 181.44
+     - run-r11
+   * - x10
+     - run r11's first ECO pass again at 14e673c on a copy of its routed database (probe)
+     - first ECO pass, completed
+     - -2.4 after the pass (its own extraction, SS)
+     - -0.004
+     - -12.0 (FF); 692 hold buffers
      - 0
      - none after the pass (no DRT-1231 stop)
      - as run r11

@@ -164,8 +164,9 @@ Open:
   at SS). Probe x9 ran run r11's first ECO pass again with both: no router stop and no marker,
   setup -2.1 ps and hold -20.9 ps left for the second pass; its trim took the highest move (247
   clock pins, 83.7 ps) and overshot one register to 70.8 ps before the mean, so commit f92d860
-  takes the most local move that fits. That rule and the second ECO pass have not been run on
-  routed wires since. Run r9 stopped in its
+  takes the most local move that fits. Probe x10 ran the pass again with that rule: no marker,
+  every port register within 50 ps of the mean (worst +41.4 ps at SS), setup -2.4 ps and hold
+  -12.0 ps left for the second pass, which has not been run with these fixes. Run r9 stopped in its
   second ECO pass, when the router failed its
   connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). That pin
   was one of 66 notch pins off the router's grid (DRT-0421): the pin placer kept their evenly

@@ -39,7 +39,8 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
      - ``loop``: fixed phase at ``ki = 15``, mean residual below 1 degree, bit-exact
    * - R4
      - A switch requested in the last cycles of a frame could not be atomic, because the copy
-       and the constants take about 20 cycles.
+       and the constants end 20 cycles after the core performs the request (block
+       specification, Leaf switches).
      - serious
      - Pending set, complete only after the copy and the constants, committed at the next frame
        boundary after that. A later request replaces a pending one. A status bit shows it.

@@ -146,21 +146,29 @@ word hold until the transfer.
 Each frame is 256 words in symbol order, and ``llr_last`` is 1 on word 255. Word ``n`` of a frame
 holds the LLRs of the frame's symbol ``n``. In each half, slot ``j`` is in bits ``5j+4..5j`` and
 bits 63..60 are zero. A half whose subcarrier's profile is invalid for the frame is zero.
-``llr_data`` is not specified while ``llr_valid`` is 0, and ``llr_last`` is then 0. Frames
-come out whole and in order. A frame that completes while the other buffer half is still
-draining is dropped, counted in ``DROPS`` and sets the overflow flag, so the frames on the port
-are the written frames less the dropped ones. With ``llr_ready`` held at 1 no frame is dropped and
+``llr_data`` and ``llr_last`` are not specified while ``llr_valid`` is 0. Frames come out whole and
+in order. A frame that completes while the other buffer half is still draining is dropped, counted
+in ``DROPS`` and sets the overflow flag, so the frames on the port are the written frames less the
+dropped ones. With ``llr_ready`` held at 1 no frame is dropped and
 one word is sent in every cycle once the first frame is complete.
+
+A frame completes, with its word 255 written, at edge ``t + 12`` for its last symbol taken at
+edge ``t``. A read of the draining half is issued in each cycle in which the output register, the
+two skid entries and the read in flight hold at most two words, and its word can be in the output
+register at the next edge.
 
 AXI4-Lite interface
 ===================
 
 The front end serves one transfer at a time. The ready signals are registered.
 
-- ``awready`` and ``wready`` are 1 while no write is held, ``arready`` while no read is held, and
-  all three are 0 while the front end or the core is in reset. Each reset acts two edges of its
-  own clock behind its port. A write is held from its address and data
-  handshakes until its response handshake, and a read likewise.
+- ``awready`` and ``wready`` are 1 while no write is held, ``arready`` while no read is held. Each
+  channel is held on its own: ``awready`` falls at a write's address handshake and ``wready`` at
+  its data handshake, and both rise at its response handshake. ``arready`` falls at a read's
+  address handshake and rises at its response handshake.
+- All three are 0 while the front end is in reset and after the first ``axi_clk`` edge at which
+  the core reset has acted. A transfer taken at that edge is answered SLVERR and does nothing.
+  Each reset acts two edges of its own clock behind its port.
 - Address and data of a write may come in either order or together.
 - Requests go to the core in the order in which they became complete (a write needs both
   channels). A write and a read that become complete at the same edge go in the order write, read.
@@ -188,7 +196,8 @@ Register map
      - R
      - [0] subcarrier 0 profile valid, [1] subcarrier 1 profile valid, [2] subcarrier 0 switch
        pending, [3] subcarrier 1 switch pending, [4] overflow, [11:8] window open (lane 0 in bit
-       8), [15:12] window done
+       8), [15:12] window done. Bits 3..0 change at edge ``t + 1`` of a commit whose first symbol
+       is taken at edge ``t``.
    * - 0x0008
      - ``DROPS``
      - R, W
@@ -197,7 +206,8 @@ Register map
    * - 0x000C
      - ``FRAMES``
      - R
-     - [15:0] frames started in S0 since reset (wraps)
+     - [15:0] frames started in S0 since reset (wraps). Every frame is counted, also one with no
+       valid profile, at the edge at which its first symbol is taken.
    * - 0x0010, 0x0014
      - ``SWITCH0``, ``SWITCH1``
      - R, W
@@ -207,7 +217,8 @@ Register map
      - ``ACTIVE0``, ``ACTIVE1``
      - R
      - [5:0] active leaf, [8] profile valid, [31:16] the ``FRAMES`` count, that frame included, of
-       the frame whose first symbol started the active profile's commit
+       the frame whose first symbol started the active profile's commit. Changes at edge ``t + 1``
+       of a commit whose first symbol is taken at edge ``t``.
    * - 0x0020
      - ``COMMIT``
      - R, W
@@ -219,7 +230,8 @@ Register map
    * - 0x0080 to 0x008C
      - ``WINDOW0`` to ``WINDOW3``
      - R, W
-     - write [7:0] length ``N``: start lane's window. Read [7:0] ``N``, [8] open, [9] done
+     - write [7:0] length ``N``: start lane's window. Read [7:0] ``N``, [8] open, [9] done. A window
+       is done at edge ``t + 10`` for its last symbol taken at edge ``t``.
    * - 0x1000 to 0x17FC
      - ``PROFILE``
      - R
@@ -231,9 +243,12 @@ Register map
        ``+ 4``. SLVERR while the lane's window is not done
 
 Any other address, and a write to a read-only register, is answered with SLVERR and does nothing.
-Bits that the table does not name read 0.
+Bits that the table does not name read 0 and are ignored when written.
 Registers and counters other than the staging register are cleared by the core reset. After reset
 every window is done and empty, ``FRAMES`` is 0, both profiles are invalid and ``ACTIVE`` reads 0.
+At ``LANES = 2``, ``SWITCH1``, ``ACTIVE1``, ``WINDOW2``, ``WINDOW3`` and the ``STATS`` of lanes 2 and
+3 are answered with SLVERR, and the ``STATUS`` bits of subcarrier 1 and of lanes 2 and 3 read 0, so
+``STATUS`` is 0x3000 after reset.
 
 Where requests meet
 ===================
@@ -253,10 +268,14 @@ Where requests meet
    * - second switch request before the first commits
      - the later request replaces the pending one and restarts the copy.
    * - switch request during a commit (edges ``t`` to ``t + 9``)
-     - held until edge ``t + 9``, then copied. The committing frame is wholly the earlier leaf.
+     - held, copied at edge ``t + 11``, its pending set complete at edge ``t + 29``. The committing
+       frame is wholly the earlier leaf.
    * - switch request against the frame boundary
      - takes effect at the first frame boundary after its pending set is complete, never within a
-       frame. ``ACTIVE`` gives the frame.
+       frame. The core performs the ``SWITCH`` write two ``clk`` cycles before ``bvalid`` rises,
+       and the set is complete at the edge 20 cycles after that write, so the switch takes the
+       first frame whose first symbol is taken at least 19 cycles after ``bvalid`` rises.
+       ``ACTIVE`` gives the frame.
    * - switch to the active leaf
      - the profile's fields are refreshed at the boundary and the loop keeps its state.
    * - window start while updates are in flight

@@ -246,7 +246,8 @@ are sustained with no bubble at a frame swap.
 - When a frame completes while the other half is still draining, the frame is dropped and counted,
   and the sticky overflow flag is set, because the equalizer has no back-pressure. The next frame
   is written into the same half.
-- A frame in which neither subcarrier has a valid profile is not written, sent or counted.
+- A frame in which neither subcarrier has a valid profile is not written or sent and is never
+  dropped.
 - ``llr_last`` marks word 255 of each frame on the port.
 
 Point statistics
@@ -336,8 +337,10 @@ Leaf switches
 A subcarrier's leaf switch is requested by an AXI write of the leaf number.
 
 1. The request copies the leaf's profile from the macro into the subcarrier's pending set, and the
-   engine computes the 16 constants. The pending set is then complete. The copy and the
-   constants take about 20 cycles.
+   engine computes the 16 constants. The pending set is then complete, at the edge 20 cycles
+   after the core performs the ``SWITCH`` write. The core performs it two ``clk`` cycles before
+   ``bvalid`` rises, so the switch takes the first frame whose first symbol is taken at least 19
+   cycles after ``bvalid`` rises.
 2. A later request replaces a pending one and restarts the copy.
 3. The switch takes effect at the first frame boundary after the pending set is complete: the
    frame's first symbol, sampled into S0, starts the commit. A request late in a frame therefore
@@ -369,8 +372,9 @@ A subcarrier's leaf switch is requested by an AXI write of the leaf number.
      - ``t + 9``
 
 5. From the commit's start at edge ``t`` until its last group is loaded at edge ``t + 9`` the pending
-   set is locked. A request in that time is held, and its copy starts after the lock ends, so
-   every group of the frame comes from one leaf. A later held request replaces an earlier one.
+   set is locked. A request in that time is held, and its copy starts after the lock ends, at
+   edge ``t + 11``, with the set complete at edge ``t + 29``, so every group of the frame comes
+   from one leaf. A later held request replaces an earlier one.
 6. A switch to another leaf clears the loop at edge ``t``: ``theta`` and both phasors go to
    ``theta = 0``, ``F`` to ``freq * 2^ki``, and the loop's epoch toggles. Symbols sampled before ``t``
    carry the old epoch and do not update the loop, and the frame's first symbol carries the new
@@ -419,8 +423,8 @@ Core reset (``rst_n``)
    at edges ``r`` and ``r + 1``. The first symbol accepted is the one at edge ``r + 2``. A core reset alone
    clears the pipelines, the buffers' pointers and flags, the statistics windows and valid bits,
    the loops and the active and pending profiles. The profile macro's contents and the staging
-   register are kept. The AXI front end holds its ready signals low while the core is in reset and
-   answers any request cut off by the reset with SLVERR.
+   register are kept. The AXI front end's ready signals and answers around a core reset are given
+   in the interface specification, sections AXI4-Lite interface and Where requests meet.
 
 AXI reset (``axi_rst_n``)
    The minimum length is 4 ``axi_clk`` cycles. An AXI reset alone leaves traffic running and drops

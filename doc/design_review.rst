@@ -1,6 +1,6 @@
-==============================
+===============================
 Design review of the block plan
-==============================
+===============================
 
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it: area and pins against the floorplan, timing budgets across boundaries and

@@ -1,6 +1,6 @@
-====================================
+=============================================
 Run r1: first full pass from a clean checkout
-====================================
+=============================================
 
 Run r1 is ``make signoff`` in a fresh clone of commit 8c72190, with an empty home folder and an
 empty build folder, started at 23:01 UTC. Every stage ran from synthesis on. The session ended

@@ -214,9 +214,12 @@ for {set i 0} {$i < -$trunk_change} {incr i} {
   set port_net [[$block findBTerm axi_clk] getNet]
   set anchor [$block findInst [lindex $trunk end]]
   lassign [$anchor getLocation] x y
-  insert_buffer -buffer_cell [[$anchor getMaster] getName] -net [get_nets [$port_net getName]] -location [list [microns $x] [microns $y]] \
-    -buffer_name ${eco_prefix}axi_clk_trunk_eco_$i -net_name ${eco_prefix}axi_clk_trunk_eco_net_$i
-  set added [$block findInst ${eco_prefix}axi_clk_trunk_eco_$i]
+  # insert_buffer adds a number to the name that it is given, so the new
+  # buffer is taken from what the command returns (run r12 looked it up by
+  # name, found none, and stopped here).
+  set added [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$anchor getMaster] getName] -net [get_nets [$port_net getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name ${eco_prefix}axi_clk_trunk_eco_$i -net_name ${eco_prefix}axi_clk_trunk_eco_net_$i]]
+  if {$added eq "NULL"} { error "the axi_clk trunk buffer $i was not inserted" }
   foreach iterm [$added getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set trunk_nets [[$iterm getNet] getName] [$iterm getNet] }
   }

@@ -1,0 +1,69 @@
+=================================================================
+Run r12: release 2.1 attempt, stopped in the second ECO pass
+=================================================================
+
+Run r12 was to be release 2.1: a fresh clone of commit 2dc9f1f beside the locked limits, an empty
+build folder and an empty ``HOME``, in one detached process that builds ``final.gds`` and then
+runs ``make signoff`` and ``make release``, at eight routing threads and four for every other
+stage, on a new machine of the same kind (15 cores, 48 GB).
+
+Synthesis to the first ECO pass
+===============================
+
+Started at 04:41 UTC. Every stage up to the end of the first ECO pass gave run r11's figures, with
+probe x10's first pass (``runs/run-r11.rst``), since their inputs are the same:
+
+- synthesis 77,571 cells (72,298 without buffers), the stated outline, 46.0% of the L at the start;
+- the tree stage: balance mean 389.2 ps, mean insertion 392.5 ps at SS and 239.0 ps at FF on
+  placement estimates, six leaves delayed for setup, 1,136 endpoints short of hold at FF (577 on
+  D, 317 on SI, 242 at macros; 2,629 before the chains were ordered again), 46 hold buffers and 1
+  in shift;
+- global route: no overflow, 158 and 1 hold buffers, setup -15.58 ps and then -12.53 ps on its
+  own estimates, on the input path from ``rst_n`` into the second subcarrier's ``rising[1]``
+  (``signoff/pending``);
+- detailed routing from 05:37 to 07:16 UTC (99 minutes, against 65 in run r11 on the earlier
+  machine), no marker, 925,606 vias;
+- the first ECO pass from 07:16 to 08:58 UTC:
+
+.. code-block:: text
+
+   ECO before setup -20.9 ps, hold -29.3 ps, TNS -57.1 ps; shift hold -11.6 ps
+   ECO axi_clk trunk of 9 buffers, 26.7 ps each at SS: offset +13.5 ps at SS, -1.2 ps at FF
+   ECO port skew: clkbuf_3_2_0_g_lane\[3\].u_stats.u_clock_gate_window.gated_clk moved above clock_copy_96, 84.5 ps earlier for 8 clock pins (worst g_lane[3].u_stats.entry_valid[19]$_SDFFE_PP0P_/CLK, +108.8 ps)
+   ECO port skew: clkbuf_3_6_0_g_lane\[3\].u_stats.u_clock_gate_window.gated_clk moved above clock_copy_78, 36.1 ps earlier for 11 clock pins (worst g_lane[3].u_stats.entry_valid[21]$_SDFFE_PP0P_/CLK, +58.2 ps)
+   ECO axi_clk trunk changed by -1 buffers
+   [INFO RSZ-0032] Inserted 692 hold buffers.
+   ECO 1638 nets to route again
+   ROUTE eco: 0 markers
+   ECO after setup -2.4 ps, hold -12.0 ps, TNS -4.3 ps; shift hold 7.2 ps
+   ECO after: 0 pins over their slew limit
+   ECO after port skew of clk at SS: worst +41.4 ps at u_llr_buffer.output_payload[118]$_DFF_P_/CLK, mean 371.5 ps, 0 of 491 port registers beyond 50.0 ps
+   ECO after port skew of clk at FF: worst +38.9 ps at u_llr_buffer.output_payload[118]$_DFF_P_/CLK, mean 228.3 ps, 0 of 491 port registers beyond 50.0 ps
+
+The split-end scan routed eight nets again in whole, among them ``net1506``, on which run r11's
+router stopped, and the router neither stopped nor left a marker.
+
+Second ECO pass: the stop
+=========================
+
+.. code-block:: text
+
+   ECO before setup -2.4 ps, hold -12.0 ps, TNS -4.3 ps; shift hold 7.2 ps
+   ECO axi_clk trunk of 8 buffers, 26.6 ps each at SS: offset -13.5 ps at SS, -16.8 ps at FF
+   ECO port skew: clkbuf_4_4__f_u_llr_buffer.output_clk moved above clock_copy_90, 32.5 ps earlier for 3 clock pins (worst u_llr_buffer.output_payload[118]$_DFF_P_/CLK, +41.4 ps)
+   ECO port skew: clkbuf_leaf_33_clk_regs moved above clock_copy_7, 29.9 ps earlier for 3 clock pins (worst u_symbol_path.u_frame_counter.symbol_index[2]$_SDFFE_PN0P_/CLK, +40.8 ps)
+   ECO clock slew round 2: 0 drivers grown
+   Error: eco2.tcl, 7 invalid command name "NULL"
+
+The first pass took one buffer out of the ``axi_clk`` trunk (+13.5 ps at SS is just over half a
+buffer's 26.7 ps), which left the offset at -13.5 ps at SS and -16.8 ps at FF on its extracted
+wires, and the second pass, the first pass of any run to add a trunk buffer, looked the new buffer
+up by the name that it had given ``insert_buffer``. The command adds a number to that name, so the
+lookup found nothing and the script stopped at 09:02 UTC. ``make signoff`` and ``make release``
+ran the stage again and stopped on the same line by 09:07 UTC. Commit f431573 takes the buffer from the command's result; on a
+copy of the first pass's database it adds two buffers in turn, port, second, first, old trunk.
+
+Both offsets of the first pass (+13.5 and -1.2 ps) and of the second (-13.5 and -16.8 ps) lie
+within the specification's 20 ps. The rule reads SS alone and takes the count nearest zero there,
+so at an offset near half a buffer it takes a buffer out in one pass and puts it back in the next;
+that is a weakness of the rule, not mended here.

@@ -62,27 +62,47 @@ lassign [report_slack before] setup hold
 # AXI_CLK TRUNK ON EXTRACTED WIRES
 # The tree stage sizes the trunk on placement estimates, which put axi_clk
 # 48 ps early against the extracted wires of run r3. Trunk buffers are taken
-# out, or added at the port, until the offset at SS is nearest zero. The
-# specification allows 20 ps at SS and FF.
+# out, or added at the port, so that the worse of the offsets at SS and FF,
+# each moving by its own corner's delay of one trunk buffer, comes nearest
+# zero, and only where that gains more than 1 ps. The specification allows
+# 20 ps at SS and FF. Run r12's first pass read SS alone: +13.5 ps at SS
+# (-1.2 ps at FF) is just over half a buffer, so it took one out and left
+# -13.5 and -16.8 ps, and the second pass put it back.
+# clock_pin_arrival, for one corner; both corners are loaded here.
+source flow/port_skew.tcl
 proc trunk_offset {corner} {
   return [expr {[mean_clock_arrival axi_clk $corner] - [mean_clock_arrival clk $corner]}]
 }
 set trunk [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match axi_clk_trunk_* [$inst getName]] ? [$inst getName] : [continue]}}]]
-set offset_ss [trunk_offset SS]
-set offset_ff [trunk_offset FF]
-set trunk_step 0.0
+set trunk_offsets [dict create SS [trunk_offset SS] FF [trunk_offset FF]]
+set trunk_steps [dict create SS 0.0 FF 0.0]
 if {[llength $trunk]} {
-  set start [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [lindex $trunk end]/A] vertices] 0] rise max]
-  set end [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [lindex $trunk 0]/Y] vertices] 0] rise max]
-  set trunk_step [expr {([$end arrival] - [$start arrival]) * 1e12 / [llength $trunk]}]
+  foreach corner {SS FF} {
+    set first [clock_pin_arrival [get_pins [lindex $trunk end]/A] $corner]
+    set last [clock_pin_arrival [get_pins [lindex $trunk 0]/Y] $corner]
+    dict set trunk_steps $corner [expr {($last - $first) / [llength $trunk]}]
+  }
 }
-puts [format "ECO axi_clk trunk of %d buffers, %.1f ps each at SS: offset %+.1f ps at SS, %+.1f ps at FF" [llength $trunk] $trunk_step $offset_ss $offset_ff]
+puts [format "ECO axi_clk trunk of %d buffers, %.1f ps each at SS and %.1f ps at FF: offset %+.1f ps at SS, %+.1f ps at FF" \
+  [llength $trunk] [dict get $trunk_steps SS] [dict get $trunk_steps FF] [dict get $trunk_offsets SS] [dict get $trunk_offsets FF]]
+# The worse offset of the two corners with `change` buffers taken out (added
+# where negative).
+proc trunk_worst {change} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set offset [expr {[dict get $::trunk_offsets $corner] - $change * [dict get $::trunk_steps $corner]}]
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
 set trunk_change 0
-if {$trunk_step > 0} { set trunk_change [expr {int(round($offset_ss / $trunk_step))}] }
-set trunk_change [expr {min($trunk_change, [llength $trunk])}]
-
-# clock_pin_arrival, for one corner; both corners are loaded here.
-source flow/port_skew.tcl
+if {[dict get $trunk_steps SS] > 0 && [dict get $trunk_steps FF] > 0} {
+  set best_change 0
+  for {set change -10} {$change <= [llength $trunk]} {incr change} {
+    if {[trunk_worst $change] < [trunk_worst $best_change]} { set best_change $change }
+  }
+  if {[trunk_worst $best_change] < [trunk_worst 0] - 1.0} { set trunk_change $best_change }
+}
 
 # CLOCK SLEW ON EXTRACTED WIRES
 # Sign-off holds clock pins to 60 ps at TT, about three quarters of the SS

@@ -67,3 +67,21 @@ Both offsets of the first pass (+13.5 and -1.2 ps) and of the second (-13.5 and 
 within the specification's 20 ps. The rule reads SS alone and takes the count nearest zero there,
 so at an offset near half a buffer it takes a buffer out in one pass and puts it back in the next;
 that is a weakness of the rule, not mended here.
+
+Second ECO pass again, at commit f431573
+========================================
+
+The clone was brought to commit f431573, whose changes since 2dc9f1f are the trunk buffer's lookup
+and documents, and ``make -o build/dmp/eco.odb build/dmp/final.gds`` ran the second pass and what
+follows it from the first pass's database (``-o`` keeps that database, whose stage would otherwise
+run again because ``flow/eco.tcl`` is among its inputs; the first pass did not reach the changed
+lines). So run r12 is not one run at one commit. Started at 09:12 UTC.
+
+.. code-block:: text
+
+   ECO axi_clk trunk changed by 1 buffers
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   ECO u_symbol_path.g_subcarrier\[1\].u_subcarrier.active_constants\[139\]$_SDFF_PN0_/SE holds a wire end on a gcell line: net1352 is routed again
+   ECO 134 nets to route again
+
+The pass added the trunk buffer back at the port and repaired hold with 55 buffers.

@@ -8,7 +8,7 @@ Timing at placement uses placement-estimated parasitics and ideal clocks, and la
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
 full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
-placement. Runs r5, r6 and r8 are closing runs, runs r9 and r11 closing runs that stopped in their ECO stage, run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
+placement. Runs r5, r6 and r8 are closing runs, runs r9, r11 and r12 closing runs that stopped in their ECO stage (run r12 continued from its first ECO pass at a later commit), run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
 on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, and probes x9 and x10 run r11's first ECO pass. Trials k1 to k16 are runs of the stages from the
 clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
@@ -523,6 +523,19 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - as run r11
      - 290.52 x 181.44
      - run-r11
+   * - r12
+     - 2dc9f1f, a clean clone beside the locked limits, one detached process (release 2.1
+       attempt), on a new machine
+     - second ECO pass, stopped by the script on the added ``axi_clk`` trunk buffer's name
+       (mended in f431573); continued from its first pass at f431573
+     - -12.53 at global route (estimates); -2.4 after the first ECO pass (extraction, SS)
+     - -0.024 at global route; -0.004 after the first ECO pass
+     - -12.0 after the first ECO pass (FF); 46, 1 in shift, 158, 1, 692 and 55 buffers
+     - 0
+     - none after detailed routing and after the first ECO pass
+     - 77,571 synthesized
+     - 290.52 x 181.44
+     - run-r12
    * - x8
      - run r9's second ECO pass run again on a copy of its first pass's database (probe)
      - second ECO pass, stopped by the router (DRT-0206 on ``llr_data[67]``), as in run r9

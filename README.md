@@ -12,9 +12,11 @@ whose record check writes `runs/signoff.csv` rather than compare it. Its stages 
 routing ran at commit f9c94ba and the rest at commit f232331, which changed only the ECO stage
 and what follows it (`runs/run-r8.rst`). That database is release 2.0. The flow has since been
 changed to recover the hold buffers and setup that the clock tree cost (release 2.1, open): its
-clean runs r9 (commit 7762296) and r11 (commit b6597ec) stopped in their ECO stage and made no
-release (`runs/run-r9.rst`, `runs/run-r11.rst`); what stopped them is mended in the flow since
-and has not yet been run end to end.
+clean runs r9 (commit 7762296), r11 (commit b6597ec) and r12 (commit 2dc9f1f) stopped in their
+ECO stage and made no release (`runs/run-r9.rst`, `runs/run-r11.rst`, `runs/run-r12.rst`). Run
+r12 passed detailed routing and the first ECO pass with no router marker and stopped in the
+second pass on a name lookup, which commit f431573 mends; it was continued from its first pass
+at that commit.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -61,14 +63,15 @@ typical-only views, so every path through them is an estimate.
 
 ## Release 2.1: clock tree and hold recovery (open)
 
-The job's own targets, beside the locked limits, on the frozen RTL. Runs r9 and r11 stopped before
-a final database, so the figures that need one are not measured; the others are from the runs and
-trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
-`runs/run-r11.rst`).
+The job's own targets, beside the locked limits, on the frozen RTL. Runs r9, r11 and r12 stopped
+before a final database, so the figures that need one are not measured; the others are from the
+runs and trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
+`runs/run-r11.rst`, `runs/run-r12.rst`). Run r12 repeats run r11's figures up to its first ECO
+pass, whose inputs are the same.
 
 | figure | release 2.0 (run r8) | target | measured | status |
 |---|---|---|---|---|
-| hold buffers over the whole flow | 4,334 | at most 1,500 | run r11: 46 and 1 in shift at the tree, 158 and 1 at global route, 691 in the first ECO pass (897), which then stopped; run r9: 825 to the end of its first ECO pass | open |
+| hold buffers over the whole flow | 4,334 | at most 1,500 | run r12: 46 and 1 in shift at the tree, 158 and 1 at global route, 692 in the first ECO pass and 55 in the second at commit f431573 (953); no final count | open |
 | placed cells | 87,459 | at most 84,500 | run r9: 83,810 at global route; no final count | open |
 | `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
 | `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r11: 146.9 ps at SS and 106.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 177.3 ps on global route estimates (trial k8) | missed, pending |
@@ -76,8 +79,8 @@ trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
 | power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
 | setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
 | sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | not reached | open |
-| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), probe x9 ran that pass again with no stop and no marker | met |
-| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296) and r11 (b6597ec): one process each, both stopped in the ECO stage | open |
+| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), run r12's detailed routing and first ECO pass left no marker and did not stop | met |
+| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296), r11 (b6597ec) and r12 (2dc9f1f): one process each, all stopped in the ECO stage; run r12 continued from its first ECO pass at f431573 | open |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
@@ -153,29 +156,21 @@ Closed:
 
 Open:
 
-- Release 2.1 (above): run r11 (commit b6597ec) stopped in its first ECO pass. The router
-  stopped on DRT-1231 at a scan enable whose wire ended on a gcell line in a 3 nm M2 piece that
-  the split-end scan read as vertical, and the retry in the same session left 1,536 markers, on
-  which the stage failed. The pass also found a leaf below lane 3's statistics window gate 108.8
-  ps after the mean at SS on the extracted wires, beyond the port window, that no single move of
-  the trim reached. Commit 6e88001 reads wire ends along both axes (the scan then finds that net on
-  run r11's routed database), and commit 2d16dfd lets the trim move a cell above several buffers
-  (on run r11's global route database it brings the worst port register from +110.2 to +39.8 ps
-  at SS). Probe x9 ran run r11's first ECO pass again with both: no router stop and no marker,
-  setup -2.1 ps and hold -20.9 ps left for the second pass; its trim took the highest move (247
-  clock pins, 83.7 ps) and overshot one register to 70.8 ps before the mean, so commit f92d860
-  takes the most local move that fits. Probe x10 ran the pass again with that rule: no marker,
-  every port register within 50 ps of the mean (worst +41.4 ps at SS), setup -2.4 ps and hold
-  -12.0 ps left for the second pass, which has not been run with these fixes. Run r9 stopped in its
-  second ECO pass, when the router failed its
-  connectivity check on `llr_data[67]`, an output on the notch's south edge (DRT-0206). That pin
-  was one of 66 notch pins off the router's grid (DRT-0421): the pin placer kept their evenly
-  spread centres between two tracks. Since commit 0de1046 the notch pins sit on their layer's
-  tracks and the floorplan check's `pin tracks` holds every pin there (it fails on run r9's
-  placement and on the bad case). That this was the stop's cause is likely, not shown: no run
-  with the new pins has reached the second ECO pass yet. Run r9's first ECO pass also left hold
-  at -28.8 ps at FF on scan inputs of the 51 registers that the port-register trim pulled 42.8 ps
-  earlier, for the second pass to repair.
+- Release 2.1 (above): run r12 (commit 2dc9f1f, one process, a clean clone) went through
+  detailed routing and the first ECO pass with no router marker: the split-end scan routed run
+  r11's DRT-1231 net again in whole, and the port-register trim's most local moves brought every
+  port register within 50 ps of the mean (worst +41.4 ps at SS, +38.9 ps at FF), with setup -2.4
+  ps and hold -12.0 ps left for the second pass. The second pass was the first of any run to add
+  an `axi_clk` trunk buffer, and it looked that buffer up by a name that `insert_buffer` had
+  changed, so the script stopped. Commit f431573 takes the buffer from the command's result, and
+  the run went on from its first pass's database at that commit (`make -o build/dmp/eco.odb`), so
+  it is not one run at one commit. The first pass had taken that buffer out for +13.5 ps at SS
+  (-1.2 ps at FF), leaving -13.5 and -16.8 ps; commit 677009c sizes the trunk on the worse of
+  both corners, which on run r12's routed wires keeps the trunk as it is (worst 13.5 ps) and
+  before its second pass adds one buffer (16.8 to 11.6 ps), and no ECO pass has run with it yet.
+  Run r9 stopped in its second ECO pass when the router failed its connectivity check on
+  `llr_data[67]` (DRT-0206), one of 66 notch pins off the router's grid; since commit 0de1046
+  the notch pins sit on their tracks, and the floorplan check's `pin tracks` holds them there.
 - Setup at global route: trial k11's -34.5 ps on the input paths from `rst_n` and
   `eq_sym_valid` was the SDC's reference register for the port budgets, chosen when global route
   read the SDC with no parasitics loaded, 51 ps after the mean. The tree and global route stages
@@ -213,9 +208,9 @@ Open:
 
 ## Releases
 
-Release 2.1 has not been made: its runs r9 (commit 7762296) and r11 (commit b6597ec) stopped in
-the ECO stage (`runs/run-r9.rst`, `runs/run-r11.rst`), and run r10 (commit c082cb6) was stopped
-at global route.
+Release 2.1 has not been made: its runs r9 (commit 7762296), r11 (commit b6597ec) and r12
+(commit 2dc9f1f) stopped in the ECO stage (`runs/run-r9.rst`, `runs/run-r11.rst`,
+`runs/run-r12.rst`), and run r10 (commit c082cb6) was stopped at global route.
 
 Release 2.0 is run r8's database (`runs/run-r8.rst`), built from the flow of commit f232331 (the
 repository at commit 6670ac0): `signoff run signoff/dmp.toml --release` on it reads **SIGNOFF

@@ -73,8 +73,11 @@ proc order_by_leaf {flops} {
 }
 
 # Stitch again: each SI leaves its old net for the QN net of its new neighbour,
-# and scan_out[k] moves to the QN net of the new last flop. Buffers and nets
-# left without loads by the move are removed.
+# and the input of scan_out[k]'s port buffer (from the placement stage) moves
+# to the QN net of the new last flop. Buffers and nets left without loads by
+# the move are removed. Run r12 moved the port itself, which left the port
+# buffer without a load, so every scan_out pin met a flop with no buffer
+# between (sign-off's port_buffers).
 proc restitch {chain order} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -89,10 +92,17 @@ proc restitch {chain order} {
     set previous [output_net $inst]
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set old [$port getNet]
+  set buffer ""
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} { set buffer $inst }
+  }
+  if {$buffer eq ""} { error "SCAN chain $chain: scan_out\[$chain\] has no port buffer" }
+  set input [$buffer findITerm A]
+  set old [$input getNet]
   if {$old ne $previous} {
-    $port disconnect
-    $port connect $previous
+    $input disconnect
+    $input connect $previous
     if {$old ne "NULL"} { lappend old_nets $old }
   }
   foreach net $old_nets { remove_unloaded $net }

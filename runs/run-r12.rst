@@ -75,7 +75,7 @@ The clone was brought to commit f431573, whose changes since 2dc9f1f are the tru
 and documents, and ``make -o build/dmp/eco.odb build/dmp/final.gds`` ran the second pass and what
 follows it from the first pass's database (``-o`` keeps that database, whose stage would otherwise
 run again because ``flow/eco.tcl`` is among its inputs; the first pass did not reach the changed
-lines). So run r12 is not one run at one commit. Started at 09:12 UTC.
+lines). So run r12 is not one run at one commit. 09:12 to 10:40 UTC.
 
 .. code-block:: text
 
@@ -83,5 +83,64 @@ lines). So run r12 is not one run at one commit. Started at 09:12 UTC.
    [INFO RSZ-0032] Inserted 55 hold buffers.
    ECO u_symbol_path.g_subcarrier\[1\].u_subcarrier.active_constants\[139\]$_SDFF_PN0_/SE holds a wire end on a gcell line: net1352 is routed again
    ECO 134 nets to route again
+   ROUTE eco2: 0 markers
+   ECO after setup -2.2 ps, hold -23.7 ps, TNS -3.7 ps; shift hold 6.6 ps
+   ECO after: 0 pins over their slew limit
+   ECO after port skew of clk at SS: worst +40.4 ps at u_symbol_path.g_subcarrier[1].u_subcarrier.commit_stage[0]$_SDFF_PN0_/CLK, mean 371.5 ps, 0 of 491 port registers beyond 50.0 ps
+   ECO after port skew of clk at FF: worst +32.3 ps at u_symbol_path.g_subcarrier[1].u_subcarrier.commit_stage[0]$_SDFF_PN0_/CLK, mean 228.3 ps, 0 of 491 port registers beyond 50.0 ps
 
-The pass added the trunk buffer back at the port and repaired hold with 55 buffers.
+The router left no marker and did not stop: run r9's DRT-0206 on an off-grid notch pin did not
+come back with the pins on their tracks (one run, not a proof). Hold buffers over the whole flow:
+46 and 1 at the tree, 158 and 1 at global route, 692 and 55 in the ECO passes, 953 in all (run r8:
+4,334).
+
+Sign-off
+--------
+
+``make signoff`` (its ``signoff run --record``) and ``make release`` ran on the final database:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.001991 ns (at least 0), rst_n to u_symbol_path.g_subcarrier[1].u_subcarrier.u_loop.u_phasor_table.rising[1]$_DFF_P_/D; 2 of 23263 endpoints miss, by 0.003374 ns in all
+           fail hold/func/FF: -0.023676 ns (at least 0), g_lane[0].u_stats.t2_sum[44]$_DFF_P_/QN to g_lane[0].u_stats.t1_valid$_SDFF_PN0_/SI; 1 of 23263 endpoints miss, by 0.02368 ns in all
+   FAIL  record       14 of 16 items passed
+   SIGNOFF FAIL dmp (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hold miss is -20.3 ps at SS and -21.8 ps at TT in both modes as well. ``record`` compares
+with release 2.0's row of ``runs/signoff.csv`` (hold and wire length); the run's own
+``--record`` rewrote that file in the clone, and the rewrite is not committed. The ``make
+signoff`` recipe's own checks were stopped by hand: its ``make -k final-checks`` does not pass
+``-o`` on, so it began the first ECO pass again (and overwrote ``logs/eco.log``, whose lines
+above were read before), and the checks were run again with ``make -o build/dmp/eco.odb -k
+final-checks``.
+
+Figures of the final database: 126.0 mW on the workload, 12.1 mW of it in the clock network and
+84.2 mW in the macros (release 2.0: 125.5, 11.8, 84.2); cell area 12,248 um2 (12,449.6); 85,034
+cells in the Vt count, 17.3% SLVT (87,177 and 16.8%); 49.4% of the L; wire 621,560 um; every
+port register within 40.4 ps of the mean at SS; sign-off's clock skew 144.0 ps.
+
+Causes
+------
+
+- **Scan outputs without a port buffer.** The chain order after the tree (commit 7762296) moved
+  each ``scan_out`` port to its new last flop's output net, which left the placement stage's port
+  buffer without a load, and the restitch removed it. No run had reached sign-off since that
+  commit. Commit 9c76ba9 moves the buffer's input instead; on run r12's tree database it keeps
+  ``output372`` to ``output379``, each fed by its chain's new last flop, with the same steps
+  between clock nets.
+- **Hold on ``t1_valid``'s scan input.** The second pass's ``repair_design`` cut a 91 um branch
+  off ``t2_sum[44]``'s output with a buffer (``load_slew5260``). The scan input on the short part
+  then lost the branch's 21.5 fF and 117 ps slew, and its hold went from +8.8 ps to -23.7 ps at
+  FF. The repairs time the routed database on the extraction read at the start of the pass, and
+  an edited net keeps its extracted parasitics from before the edit, so the hold repair that
+  followed still read +8.8 ps. Two ways to time edited nets on estimates were tried on a copy of
+  the first pass's database (probe x11) and both stopped the repair: an estimate from global
+  routing read before the extraction again stopped ``repair_design`` on RSZ-0074 (no route
+  tree for a net), and a placement estimate stopped ``repair_timing`` on GRT-0703 (the
+  incremental global route found no segment at a pin). Neither is in the flow; the miss is open.
+- **Setup on ``rst_n`` into the second subcarrier's loop** (-2.0 ps at SS): the path that global
+  route already left at -12.53 ps (``signoff/pending``), which the ECO passes brought to -2.2 ps on
+  their own extraction and no further.

@@ -10,7 +10,7 @@ full passes from a clean checkout. Run c1 is the floorplan check with the strap 
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
 placement. Runs r5, r6 and r8 are closing runs, runs r9, r11 and r12 closing runs that stopped in their ECO stage (run r12 continued from its first ECO pass at a later commit), run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
-on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, and probes x9 and x10 run r11's first ECO pass. Trials k1 to k16 are runs of the stages from the
+on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, probes x9 and x10 run r11's first ECO pass, and probe x11 run r12's second ECO pass to its hold repair. Trials k1 to k16 are runs of the stages from the
 clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
 alone on it. The
 DRC column gives the router's own markers, and for runs r3, r5, r6 and r8 sign-off's DRC deck as
@@ -525,15 +525,29 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - run-r11
    * - r12
      - 2dc9f1f, a clean clone beside the locked limits, one detached process (release 2.1
-       attempt), on a new machine
-     - second ECO pass, stopped by the script on the added ``axi_clk`` trunk buffer's name
-       (mended in f431573); continued from its first pass at f431573
-     - -12.53 at global route (estimates); -2.4 after the first ECO pass (extraction, SS)
-     - -0.024 at global route; -0.004 after the first ECO pass
-     - -12.0 after the first ECO pass (FF); 46, 1 in shift, 158, 1, 692 and 55 buffers
+       attempt), on a new machine; from the second ECO pass on at f431573
+     - sign-off, SIGNOFF FAIL: hold -23.7 ps at FF on one scan input that the second pass's
+       repair_design made, setup -2.0 ps at SS on ``rst_n``, and the eight ``scan_out`` ports
+       without a port buffer
+     - -12.53 at global route (estimates); -2.0 (sign-off, SS)
+     - -0.024 at global route; -0.003 (sign-off)
+     - -23.7 (sign-off, FF); 46, 1 in shift, 158, 1, 692 and 55 buffers (953)
      - 0
-     - none after detailed routing and after the first ECO pass
-     - 77,571 synthesized
+     - none after detailed routing and after each ECO pass; sign-off's drc and routing pass
+     - 85,034 in the Vt count
+     - 290.52 x 181.44
+     - run-r12
+   * - x11
+     - run r12's second ECO pass to its hold repair, on a copy of its first pass's database, with
+       edited nets timed on estimates (probe, two tries)
+     - stopped in the repair: RSZ-0074 with a global route estimate, GRT-0703 with a placement
+       estimate
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - as run r12
      - 290.52 x 181.44
      - run-r12
    * - x8

@@ -14,9 +14,10 @@ and what follows it (`runs/run-r8.rst`). That database is release 2.0. The flow 
 changed to recover the hold buffers and setup that the clock tree cost (release 2.1, open): its
 clean runs r9 (commit 7762296), r11 (commit b6597ec) and r12 (commit 2dc9f1f) stopped in their
 ECO stage and made no release (`runs/run-r9.rst`, `runs/run-r11.rst`, `runs/run-r12.rst`). Run
-r12 passed detailed routing and the first ECO pass with no router marker and stopped in the
-second pass on a name lookup, which commit f431573 mends; it was continued from its first pass
-at that commit.
+r12 stopped in its second ECO pass on a name lookup, which commit f431573 mends, and continued
+from its first pass at that commit to sign-off, which read **SIGNOFF FAIL**: one hold miss of
+23.7 ps at FF that the second pass made, 2.0 ps of setup on the `rst_n` input path, and the eight
+`scan_out` pins without a port buffer (mended in commit 9c76ba9).
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -63,24 +64,25 @@ typical-only views, so every path through them is an estimate.
 
 ## Release 2.1: clock tree and hold recovery (open)
 
-The job's own targets, beside the locked limits, on the frozen RTL. Runs r9, r11 and r12 stopped
-before a final database, so the figures that need one are not measured; the others are from the
-runs and trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
+The job's own targets, beside the locked limits, on the frozen RTL. No run has made release 2.1.
+Run r12 (commit 2dc9f1f, from its second ECO pass on at f431573) reached a final database and
+sign-off, which failed, so its final figures are measured but release none; the others are from
+the runs and trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
 `runs/run-r11.rst`, `runs/run-r12.rst`). Run r12 repeats run r11's figures up to its first ECO
 pass, whose inputs are the same.
 
 | figure | release 2.0 (run r8) | target | measured | status |
 |---|---|---|---|---|
-| hold buffers over the whole flow | 4,334 | at most 1,500 | run r12: 46 and 1 in shift at the tree, 158 and 1 at global route, 692 in the first ECO pass and 55 in the second at commit f431573 (953); no final count | open |
-| placed cells | 87,459 | at most 84,500 | run r9: 83,810 at global route; no final count | open |
+| hold buffers over the whole flow | 4,334 | at most 1,500 | run r12: 46 and 1 in shift at the tree, 158 and 1 at global route, 692 in the first ECO pass and 55 in the second at commit f431573, 953 in all, on a database that fails sign-off | open |
+| placed cells | 87,459 | at most 84,500 | run r12: 85,034 cells in the final database's Vt count (run r8: 87,177 in the same count) | missed in run r12 |
 | `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
 | `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r11: 146.9 ps at SS and 106.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 177.3 ps on global route estimates (trial k8) | missed, pending |
-| clock network power | 11.8 mW | at most 10.0 mW | not measured (no final database) | open |
-| power on the workload | 125.5 mW | at most 123.0 mW | not measured (no final database) | open |
+| clock network power | 11.8 mW | at most 10.0 mW | run r12: 12.1 mW (sign-off's `clock_power_mw`) | missed in run r12 |
+| power on the workload | 125.5 mW | at most 123.0 mW | run r12: 126.0 mW, 84.2 mW of it in the macros | missed in run r12 |
 | setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
-| sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | not reached | open |
+| sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | run r12: -2.0 ps at SS on the `rst_n` input path, -23.7 ps at FF on one scan input | missed in run r12 |
 | router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), run r12's detailed routing and first ECO pass left no marker and did not stop | met |
-| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296), r11 (b6597ec) and r12 (2dc9f1f): one process each, all stopped in the ECO stage; run r12 continued from its first ECO pass at f431573 | open |
+| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296), r11 (b6597ec) and r12 (2dc9f1f): one process each, all stopped in the ECO stage; run r12 continued from its first ECO pass at f431573 to SIGNOFF FAIL | open |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
@@ -157,20 +159,27 @@ Closed:
 Open:
 
 - Release 2.1 (above): run r12 (commit 2dc9f1f, one process, a clean clone) went through
-  detailed routing and the first ECO pass with no router marker: the split-end scan routed run
-  r11's DRT-1231 net again in whole, and the port-register trim's most local moves brought every
-  port register within 50 ps of the mean (worst +41.4 ps at SS, +38.9 ps at FF), with setup -2.4
-  ps and hold -12.0 ps left for the second pass. The second pass was the first of any run to add
-  an `axi_clk` trunk buffer, and it looked that buffer up by a name that `insert_buffer` had
-  changed, so the script stopped. Commit f431573 takes the buffer from the command's result, and
-  the run went on from its first pass's database at that commit (`make -o build/dmp/eco.odb`), so
-  it is not one run at one commit. The first pass had taken that buffer out for +13.5 ps at SS
-  (-1.2 ps at FF), leaving -13.5 and -16.8 ps; commit 677009c sizes the trunk on the worse of
-  both corners, which on run r12's routed wires keeps the trunk as it is (worst 13.5 ps) and
-  before its second pass adds one buffer (16.8 to 11.6 ps), and no ECO pass has run with it yet.
-  Run r9 stopped in its second ECO pass when the router failed its connectivity check on
-  `llr_data[67]` (DRT-0206), one of 66 notch pins off the router's grid; since commit 0de1046
-  the notch pins sit on their tracks, and the floorplan check's `pin tracks` holds them there.
+  detailed routing and both ECO passes with no router marker: the split-end scan routed run r11's
+  DRT-1231 net again in whole, the port-register trim's most local moves kept every port register
+  within 50 ps of the mean (worst +40.4 ps at SS after the second pass), and the router did not
+  stop on a notch pin as in run r9 (DRT-0206). The second pass first stopped on a lookup of the
+  `axi_clk` trunk buffer that it had just added, by a name that `insert_buffer` had changed; commit
+  f431573 takes the buffer from the command's result, and the run went on from its first pass's
+  database at that commit (`make -o build/dmp/eco.odb`), so it is not one run at one commit. Its
+  sign-off failed on three items:
+  - `scan_out` port buffers: the chain order after the tree moved each `scan_out` port to its new
+    last flop, and the port buffer left without a load was removed. Commit 9c76ba9 moves the
+    buffer's input instead (seen on run r12's tree database, not yet in a run).
+  - Hold, -23.7 ps at FF on `g_lane[0].u_stats.t1_valid`'s scan input: the second pass's
+    `repair_design` cut a 91 um branch off the driving flop's output, and the hold repair that
+    followed read the net's extracted parasitics from before the edit (+8.8 ps). The ECO stage
+    times edited nets on stale extracted parasitics; two ways to time them on estimates stopped
+    the repair (probe x11), and no third pass mends what the second one edits. Open.
+  - Setup, -2.0 ps at SS on the input path from `rst_n` into the second subcarrier's loop (below).
+  The first pass took an `axi_clk` trunk buffer out for +13.5 ps at SS (-1.2 ps at FF), leaving
+  -13.5 and -16.8 ps, and the second put it back; commit 677009c sizes the trunk on the worse of
+  both corners, which on run r12's routed wires keeps the trunk as it is and before its second
+  pass adds one buffer, and no ECO pass has run with it yet.
 - Setup at global route: trial k11's -34.5 ps on the input paths from `rst_n` and
   `eq_sym_valid` was the SDC's reference register for the port budgets, chosen when global route
   read the SDC with no parasitics loaded, 51 ps after the mean. The tree and global route stages
@@ -178,7 +187,9 @@ Open:
   ends global route at +3.16 ps. On the placement of the current flow (trial k14, commit b6597ec)
   global route ends at -12.53 ps on the input path from `rst_n` into the second subcarrier's
   loop: the gate that joins `rst_n` and `eq_sym_valid` sits 55 um east of both the port and the
-  loop, and the path runs 405 ps from the port to the register, for the ECO stage to close.
+  loop, and the path runs 405 ps from the port to the register, for the ECO stage to close. In
+  run r12 the ECO passes brought it to -2.2 ps on their own extraction, and sign-off read -2.0 ps
+  at SS: it is not closed.
 - Insertion and skew targets of release 2.1 (`signoff/pending`): twenty settings of the tree
   builder leave the mean insertion at 385 to 390 ps on placement estimates; reaching 300 ps needs
   a tree that the project builds itself below the clock gates, which was not tried.
@@ -210,7 +221,8 @@ Open:
 
 Release 2.1 has not been made: its runs r9 (commit 7762296), r11 (commit b6597ec) and r12
 (commit 2dc9f1f) stopped in the ECO stage (`runs/run-r9.rst`, `runs/run-r11.rst`,
-`runs/run-r12.rst`), and run r10 (commit c082cb6) was stopped at global route.
+`runs/run-r12.rst`), run r12's continuation at commit f431573 read **SIGNOFF FAIL** under `make
+signoff` and `make release`, and run r10 (commit c082cb6) was stopped at global route.
 
 Release 2.0 is run r8's database (`runs/run-r8.rst`), built from the flow of commit f232331 (the
 repository at commit 6670ac0): `signoff run signoff/dmp.toml --release` on it reads **SIGNOFF

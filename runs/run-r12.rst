@@ -120,7 +120,11 @@ final-checks``.
 Figures of the final database: 126.0 mW on the workload, 12.1 mW of it in the clock network and
 84.2 mW in the macros (release 2.0: 125.5, 11.8, 84.2); cell area 12,248 um2 (12,449.6); 85,034
 cells in the Vt count, 17.3% SLVT (87,177 and 16.8%); 49.4% of the L; wire 621,560 um; every
-port register within 40.4 ps of the mean at SS; sign-off's clock skew 144.0 ps.
+port register within 40.4 ps of the mean at SS; ``make check-clocks``: ``clk`` 371.5 ps mean
+insertion and 144.0 ps skew at SS, 228.3 ps and 107.6 ps at FF, ``axi_clk`` +10.5 ps from
+``clk``'s mean at SS and -2.7 ps at FF. The project's own checks (reset, floorplan with pin
+tracks and strap keep-out, Vt share, scan flush, clocks, crossbar), each with its bad case,
+were run as named above.
 
 Causes
 ------

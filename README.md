@@ -75,8 +75,8 @@ pass, whose inputs are the same.
 |---|---|---|---|---|
 | hold buffers over the whole flow | 4,334 | at most 1,500 | run r12: 46 and 1 in shift at the tree, 158 and 1 at global route, 692 in the first ECO pass and 55 in the second at commit f431573, 953 in all, on a database that fails sign-off | open |
 | placed cells | 87,459 | at most 84,500 | run r12: 85,034 cells in the final database's Vt count (run r8: 87,177 in the same count) | missed in run r12 |
-| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r11: 372.1 ps at SS and 228.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
-| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r11: 146.9 ps at SS and 106.7 ps at FF on its routed wires before the ECO stage (`scripts/clock_tree.tcl` on the extraction; no final database); 177.3 ps on global route estimates (trial k8) | missed, pending |
+| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r12: 371.5 ps at SS and 228.3 ps at FF on its final database (`make check-clocks`); run r11: 372.1 ps at SS before the ECO stage; 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
+| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r12: 144.0 ps at SS and 107.6 ps at FF on its final database (`make check-clocks`); run r11: 146.9 ps at SS before the ECO stage; 177.3 ps on global route estimates (trial k8) | missed, pending |
 | clock network power | 11.8 mW | at most 10.0 mW | run r12: 12.1 mW (sign-off's `clock_power_mw`) | missed in run r12 |
 | power on the workload | 125.5 mW | at most 123.0 mW | run r12: 126.0 mW, 84.2 mW of it in the macros | missed in run r12 |
 | setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |

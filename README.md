@@ -165,8 +165,11 @@ Open:
   stop on a notch pin as in run r9 (DRT-0206). The second pass first stopped on a lookup of the
   `axi_clk` trunk buffer that it had just added, by a name that `insert_buffer` had changed; commit
   f431573 takes the buffer from the command's result, and the run went on from its first pass's
-  database at that commit (`make -o build/dmp/eco.odb`), so it is not one run at one commit. Its
-  sign-off failed on three items:
+  database at that commit (`make -o build/dmp/eco.odb`), so it is not one run at one commit. The
+  first pass had taken that trunk buffer out for +13.5 ps at SS (-1.2 ps at FF), leaving -13.5 and
+  -16.8 ps, and the second put it back; commit 677009c sizes the trunk on the worse of both
+  corners, which on run r12's routed wires keeps the trunk as it is and before its second pass
+  adds one buffer, and no ECO pass has run with it yet. Its sign-off failed on three items:
   - `scan_out` port buffers: the chain order after the tree moved each `scan_out` port to its new
     last flop, and the port buffer left without a load was removed. Commit 9c76ba9 moves the
     buffer's input instead (seen on run r12's tree database, not yet in a run).
@@ -176,10 +179,6 @@ Open:
     times edited nets on stale extracted parasitics; two ways to time them on estimates stopped
     the repair (probe x11), and no third pass mends what the second one edits. Open.
   - Setup, -2.0 ps at SS on the input path from `rst_n` into the second subcarrier's loop (below).
-  The first pass took an `axi_clk` trunk buffer out for +13.5 ps at SS (-1.2 ps at FF), leaving
-  -13.5 and -16.8 ps, and the second put it back; commit 677009c sizes the trunk on the worse of
-  both corners, which on run r12's routed wires keeps the trunk as it is and before its second
-  pass adds one buffer, and no ECO pass has run with it yet.
 - Setup at global route: trial k11's -34.5 ps on the input paths from `rst_n` and
   `eq_sym_valid` was the SDC's reference register for the port budgets, chosen when global route
   read the SDC with no parasitics loaded, 51 ps after the mean. The tree and global route stages

@@ -133,6 +133,6 @@ last column names the bench run (``+test=NAME``) or the flow run that covers the
        constants at ``t + 3``, shifts at ``t + 7``, selects at ``t + 9``) overwrote the pending set,
        so the frame got one leaf's weight and constants and another's shifts and selects.
      - serious
-     - The pending set is locked from the commit's start to its last group. A request in that
-       time is held and copied afterwards.
+     - The pending set is locked from the commit's start to its last group. A request that the
+       lock holds is copied afterwards (block specification, Leaf switches, gives the edges).
      - ``switch_window``: requests from 12 cycles before to 15 cycles after a commit's start

@@ -266,8 +266,10 @@ Where requests meet
      - the copy sees the commit only if the commit's write came first. Waiting for the commit's
        response before requesting the switch always copies the new profile.
    * - second switch request before the first commits
-     - the later request replaces the pending one and restarts the copy.
-   * - switch request during a commit (edges ``t`` to ``t + 9``)
+     - a later request that the core performs at edge ``t - 2`` or earlier, for a commit at ``t``,
+       replaces the pending one and restarts the copy.
+   * - switch request that the core performs at edges ``t - 1`` to ``t + 9`` of a commit that
+       starts at ``t``
      - held, copied at edge ``t + 11``, its pending set complete at edge ``t + 29``. The committing
        frame is wholly the earlier leaf.
    * - switch request against the frame boundary

@@ -341,7 +341,7 @@ A subcarrier's leaf switch is requested by an AXI write of the leaf number.
    after the core performs the ``SWITCH`` write. The core performs it two ``clk`` cycles before
    ``bvalid`` rises, so the switch takes the first frame whose first symbol is taken at least 19
    cycles after ``bvalid`` rises.
-2. A later request replaces a pending one and restarts the copy.
+2. A later request replaces a pending one and restarts the copy, unless step 5 holds it.
 3. The switch takes effect at the first frame boundary after the pending set is complete: the
    frame's first symbol, sampled into S0, starts the commit. A request late in a frame therefore
    waits one frame.
@@ -372,9 +372,10 @@ A subcarrier's leaf switch is requested by an AXI write of the leaf number.
      - ``t + 9``
 
 5. From the commit's start at edge ``t`` until its last group is loaded at edge ``t + 9`` the pending
-   set is locked. A request in that time is held, and its copy starts after the lock ends, at
-   edge ``t + 11``, with the set complete at edge ``t + 29``, so every group of the frame comes
-   from one leaf. A later held request replaces an earlier one.
+   set is locked. A request that the core performs from edge ``t - 1`` to edge ``t + 9`` is held,
+   and its copy starts after the lock ends, at edge ``t + 11``, with the set complete at edge
+   ``t + 29``, so every group of the frame comes from one leaf. A later held request replaces an
+   earlier one.
 6. A switch to another leaf clears the loop at edge ``t``: ``theta`` and both phasors go to
    ``theta = 0``, ``F`` to ``freq * 2^ki``, and the loop's epoch toggles. Symbols sampled before ``t``
    carry the old epoch and do not update the loop, and the frame's first symbol carries the new

@@ -1,15 +1,21 @@
 # PASSES
 # The stage runs twice, each pass in a session of its own: the first (eco)
-# starts from the routed database, the second (eco2, which sets the three
-# names below and sources this script) from the first's. Each pass extracts
-# the wires that it starts from, so the second mends what the first one's new
-# wires broke: in run r7 one pass left a hold miss of 16.4 ps at FF and 4 pins
-# over the slew limit, all on nets that the pass had changed and then timed on
-# estimates.
+# starts from the routed database, the second (eco2, which sets the four
+# names below and sources this script) from the first's. Each pass times the
+# extraction of the wires that it starts from, so the second mends what the
+# first one's new wires broke: in run r7 one pass left a hold miss of 16.4 ps
+# at FF and 4 pins over the slew limit, all on nets that the pass had changed
+# and then timed on estimates.
+#
+# A pass's repairs time an edited net on its extraction from before the edit,
+# so the last pass can break hold as well. It therefore ends with mending
+# rounds (eco_mend_rounds, see MENDING ROUNDS) that repair only hold and clock
+# slew, each on the extraction of the wires that the round before it left.
 if {![info exists eco_from]} {
   set eco_from detail_route
   set eco_to eco
   set eco_prefix ""
+  set eco_mend_rounds 0
 }
 source flow/load.tcl
 set_thread_count $route_threads
@@ -31,13 +37,28 @@ file mkdir $report_dir
 # read again on the new parasitics: read before them, as at the top of this
 # script, it put a setup miss of 12.4 ps on run r7's ECO database that
 # sign-off, with a slack of +1.3 ps, did not see.
-proc extract {stage spef} {
-  global build_dir sdc_func
-  exec env STAGE=$stage SPEF=$spef openroad -no_init -exit flow/extract.tcl > $build_dir/logs/extract_$stage.log 2>@1
+proc read_extraction {spef} {
+  global sdc_func
   foreach corner {SS FF} { read_spef -corner $corner $spef }
   read_constraints $sdc_func
 }
-extract $eco_from $build_dir/${eco_to}_before.spef
+proc extract {stage spef} {
+  global build_dir
+  exec env STAGE=$stage SPEF=$spef openroad -no_init -exit flow/extract.tcl > $build_dir/logs/extract_$stage.log 2>@1
+  read_extraction $spef
+}
+# The first pass ends by extracting the database that it writes, so the
+# second starts on that extraction, as long as it is not older than the
+# database.
+set start_spef $build_dir/${eco_to}_before.spef
+set kept_spef $build_dir/$eco_from.spef
+if {$eco_from ne "detail_route" && [file exists $kept_spef] && [file mtime $kept_spef] >= [file mtime $build_dir/$eco_from.odb]} {
+  puts "ECO starts on the extraction that $eco_from ended with"
+  file copy -force $kept_spef $start_spef
+  read_extraction $start_spef
+} else {
+  extract $eco_from $start_spef
+}
 
 # Hold is read in both modes: the shift mode holds scan_en at 1, and its scan
 # paths are timed only there. The hold returned is the worse of the two.
@@ -114,6 +135,32 @@ source flow/clock_slew.tcl
 set clock_slew_limit 70.0
 set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
 puts "ECO $slow_clocks clock nets with a pin over $clock_slew_limit ps at SS"
+# That ratio differs from net to net, so the TT figure is read as well, in a
+# session of its own with the TT libraries on the same extraction, and a net
+# with a pin over 57 ps there also gets a stronger driver (3 ps under
+# sign-off's limit, for the difference between this extraction and
+# sign-off's).
+set clock_slew_tt_limit 57.0
+proc slow_clock_nets_tt {stage spef} {
+  global build_dir report_dir clock_slew_tt_limit
+  set out $report_dir/${stage}_clock_slew_tt.txt
+  file delete $out
+  exec env STAGE=$stage SPEF=$spef LIMIT=$clock_slew_tt_limit OUT=$out openroad -no_init -exit flow/clock_slew_tt.tcl \
+    > $build_dir/logs/clock_slew_tt_$stage.log 2>@1
+  set channel [open $out]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![regexp {^pins ([1-9][0-9]*)$} [lindex $lines end]]} { error "ECO: $out counts no clock pin" }
+  set nets {}
+  foreach line [lrange $lines 0 end-1] {
+    if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> net pin slew]} { error "ECO: unparsed line in $out: $line" }
+    puts "ECO clock slew at TT: $pin $slew ps on $net"
+    lappend nets $net
+  }
+  puts "ECO [llength $nets] clock nets with a pin over $clock_slew_tt_limit ps at TT"
+  return $nets
+}
+set slow_clocks_tt [slow_clock_nets_tt $eco_from $start_spef]
 
 # PORT REGISTERS ON EXTRACTED WIRES
 # A port register more than 40 ps from the mean at SS is trimmed to within
@@ -135,7 +182,7 @@ set slew_misses [sta::max_slew_violation_count]
 puts "ECO before: $slew_misses pins over their slew limit"
 
 # NOTHING TO MEND
-if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && $port_skew_misses == 0 && $slew_misses == 0} {
+if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && ![llength $slow_clocks_tt] && $port_skew_misses == 0 && $slew_misses == 0} {
   puts "ECO no setup or hold miss on the routed wires: the database is kept"
   file copy -force $build_dir/${eco_to}_before.spef $build_dir/$eco_to.spef
   file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb.part
@@ -146,11 +193,15 @@ if {$setup >= 0 && $hold >= 0 && $trunk_change == 0 && $slow_clocks == 0 && $por
 # CELLS BEFORE THE ECO
 # Only new and resized cells may move, so every placed cell is locked around
 # legalization, and its master and place are kept for comparison.
-set before {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
 }
+set before [placed_cells]
 
 # PORT SKEW EDIT
 set skew_index 0
@@ -199,21 +250,30 @@ foreach delay $delays {
 }
 
 # CLOCK SLEW EDIT
+# Each driver grows one size a round; one already at the largest is named in
+# the log and left.
 set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-foreach round {1 2} {
+proc grow_clock_drivers {nets label} {
+  global stronger
   set grown 0
-  foreach net [slow_clock_nets $clock_slew_limit] {
+  set seen {}
+  foreach net $nets {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     set driver [driver_iterm $net]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL"} { puts "ECO clock slew: [$net getName] has no cell driver and is left"; continue }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![dict exists $stronger $master]} continue
+    if {![dict exists $stronger $master]} { puts "ECO clock slew: [$inst getName] ($master) drives [$net getName] and is not grown"; continue }
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
     incr grown
   }
-  puts "ECO clock slew round $round: $grown drivers grown"
+  puts "ECO clock slew $label: $grown drivers grown"
 }
+set tt_nets [lmap name $slow_clocks_tt {$block findNet $name}]
+grow_clock_drivers [concat [slow_clock_nets $clock_slew_limit] $tt_nets] "round 1"
+grow_clock_drivers [slow_clock_nets $clock_slew_limit] "round 2"
 
 # AXI_CLK TRUNK EDIT
 set trunk_nets {}
@@ -278,8 +338,16 @@ proc slew_violator_pins {file} {
   if {[sta::max_slew_violation_count] > 0 && ![dict size $pins]} { error "ECO: no slew violator read from $file" }
   return [dict keys $pins]
 }
+#
+# A pass whose extracted wires miss no slew, capacitance or fanout limit, with
+# scan_en free, runs no repair_design. It weighs nets on its own estimates and
+# can cut a branch off a net that meets every limit, which speeds up the pins
+# left on that net while the timer still reads the net's extraction from
+# before the cut, so hold repair does not see them.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "ECO with scan_en free: $electrical_misses slew, capacitance and fanout misses"
+if {$electrical_misses > 0} { repair_design -slew_margin 10 }
 set slew_buffers 0
 foreach name [slew_violator_pins $report_dir/${eco_to}_slew_left.txt] {
   set pin [get_pins -quiet $name]
@@ -310,36 +378,44 @@ set_dont_use $hold_cells
 # A new cell that abuts an old one can take the router's access to the old
 # cell's pins (DRT-1231 in run r3), so new and resized cells keep a site clear
 # on each side.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } elseif {[[$inst getMaster] getType] eq "CORE"} {
-    lappend moved [get_cells $name]
+proc legalize_new_cells {before} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+      lappend moved [get_cells $name]
+    }
+  }
+  if {[llength $moved]} { set_placement_padding -instances $moved -left 1 -right 1 }
+  detailed_placement
+  foreach name [dict keys $before] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 }
-if {[llength $moved]} { set_placement_padding -instances $moved -left 1 -right 1 }
-detailed_placement
-foreach name [dict keys $before] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+legalize_new_cells $before
 
 # WIRES OF CHANGED CELLS
 # A net with a new, resized or moved pin loses its detailed wires, and the
 # router takes it again from the incremental guides.
-set changed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
+proc changed_nets {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set changed [$net getName] $net
+    }
   }
+  return $changed
 }
+set changed [changed_nets $before]
 dict for {name net} $trunk_nets {
   if {[$block findNet $name] ne "NULL"} { dict set changed $name $net }
 }
@@ -347,61 +423,97 @@ foreach name $port_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set changed $name $net }
 }
+
+# DETAILED ROUTING
 # A net with a wire end on a gcell line inside one of its pins is routed again
 # in whole: in a new session such an end stopped the router (DRT-1231) on run
 # r7's routed database with no edit (probe x3).
-source flow/route_split_ends.tcl
-foreach found [split_end_nets] {
-  lassign $found name pin_name
-  puts "ECO $pin_name holds a wire end on a gcell line: $name is routed again"
-  dict set changed $name [$block findNet $name]
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO [llength [dict keys $changed]] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_to.rpt
-global_connect
-check_placement -verbose
-check_supplies
-
-# DETAILED ROUTING
 # Antennas are left to sign-off: check_antennas took over 20 minutes on the
 # routed block, and the platform's LEF states no antenna rule.
-set route_passes 12
 # Should the router still stop on a pin with no access point (DRT-1231), that
 # net loses its wires as well and the router starts again in this session.
 # Run r8's retry left 819 markers, which the marker check below does not pass.
-# The stage's log names the pin.
-set log_start 0
-file delete $report_dir/${eco_to}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1} message]} break
-  set channel [open $build_dir/logs/$eco_to.log]
-  set log [read $channel]
-  close $channel
-  set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [string range $log $log_start end]]
-  set log_start [string length $log]
-  if {$attempt == 4 || ![llength $found]} { error $message }
-  foreach {line pin_name} $found {
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
-    set net [[$inst findITerm $mterm_name] getNet]
-    puts "ECO $pin_name has no access point: [$net getName] is routed again"
+# The stage's log names the pin. The routed database is saved as the pass's.
+source flow/route_split_ends.tcl
+set route_passes 12
+set route_log_start 0
+proc route_again {changed label} {
+  global build_dir report_dir eco_to route_passes route_log_start
+  set block [ord::get_db_block]
+  foreach found [split_end_nets] {
+    lassign $found name pin_name
+    puts "ECO $pin_name holds a wire end on a gcell line: $name is routed again"
+    dict set changed $name [$block findNet $name]
+  }
+  foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  puts "ECO [llength [dict keys $changed]] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_$label.rpt
+  global_connect
+  check_placement -verbose
+  check_supplies
+  set report $report_dir/${label}_drc.rpt
+  file delete $report
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1} message]} break
+    set channel [open $build_dir/logs/$eco_to.log]
+    set log [read $channel]
+    close $channel
+    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [string range $log $route_log_start end]]
+    set route_log_start [string length $log]
+    if {$attempt == 4 || ![llength $found]} { error $message }
+    foreach {line pin_name} $found {
+      regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "ECO: no instance for $pin_name" }
+      set net [[$inst findITerm $mterm_name] getNet]
+      puts "ECO $pin_name has no access point: [$net getName] is routed again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  check_route_markers $label $report
+  save_stage $eco_to
 }
 source flow/route_markers.tcl
-check_route_markers $eco_to $report_dir/${eco_to}_drc.rpt
-save_stage $eco_to
+route_again $changed $eco_to
 
 # SLACK ON THE NEW WIRES
 extract $eco_to $build_dir/$eco_to.spef
-report_slack after
+lassign [report_slack after] setup hold
+
+# MENDING ROUNDS
+# In the last pass, a round follows while the new wires miss hold in either
+# mode or a clock pin is over the TT limit, up to eco_mend_rounds rounds. A
+# round builds the global routes again as above, grows the slow clock nets'
+# drivers, repairs hold alone in both modes on the extraction just read, and
+# routes and extracts the changed nets again. Setup is left to the repairs
+# above, which hold repair does not undo: it keeps the setup slack it finds.
+for {set round 1} {1} {incr round} {
+  set slow_clocks_tt [expr {$eco_mend_rounds > 0 ? [slow_clock_nets_tt $eco_to $build_dir/$eco_to.spef] : {}}]
+  if {$round > $eco_mend_rounds || ($hold >= 0 && ![llength $slow_clocks_tt])} break
+  puts [format "ECO mending round %d: hold %.1f ps, %d clock nets over %.0f ps at TT" $round $hold [llength $slow_clocks_tt] $clock_slew_tt_limit]
+  set before [placed_cells]
+  global_route -congestion_report_file $report_dir/congestion_${eco_to}_mend${round}_start.rpt
+  global_route -start_incremental
+  grow_clock_drivers [lmap name $slow_clocks_tt {$block findNet $name}] "mending round $round"
+  if {$hold < 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 5
+    read_constraints $sdc_shift
+    repair_timing -hold -hold_margin 5
+    read_constraints $sdc_func
+    set_dont_use $hold_cells
+  }
+  legalize_new_cells $before
+  route_again [changed_nets $before] ${eco_to}_mend$round
+  extract $eco_to $build_dir/$eco_to.spef
+  lassign [report_slack "after mending round $round"] setup hold
+}
+
 puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit"
 foreach corner {SS FF} { report_port_skew after clk $corner 50.0 }
 tee -file $report_dir/${eco_to}_after.txt { report_checks -path_delay max -group_path_count 20 -format end -corner SS }

@@ -2,9 +2,10 @@
 # Sign-off holds every clock pin to 60 ps at TT, and the ECO stage times at SS
 # and FF only. This session of its own reads a stage's database and an
 # extraction of it with the TT libraries, and writes one line for each clock
-# net with an input pin over LIMIT ps: the net, its worst pin and that pin's
-# slew in ps. Its last line counts the clock pins read, which must not be 0.
-# A clock pin is any input pin of a net that the tree marks as a clock.
+# net with a register clock pin over LIMIT ps: the net, its worst such pin and
+# that pin's slew. Its last line counts the register clock pins read, which
+# must not be 0. Sign-off judges the flops' clock pins, not the tree's own
+# buffers, and so does this list.
 # Times are in the libraries' unit, ps.
 #   STAGE  the database, build/dmp/STAGE.odb
 #   SPEF   its extraction
@@ -24,21 +25,21 @@ set_propagated_clock [all_clocks]
 
 set limit $::env(LIMIT)
 set pins 0
-set lines {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  set worst_pin ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    incr pins
-    set slew [get_property [get_pins [$iterm getName]] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [$iterm getName]
-    }
+set worst {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr pins
+  set slew [get_property $pin slew_max]
+  if {$slew <= $limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set name [$net getName]
+  if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
+    dict set worst $name [list [get_full_name $pin] $slew]
   }
-  if {$worst > $limit} { lappend lines [format "%s %s %.1f" [$net getName] $worst_pin $worst] }
+}
+set lines {}
+dict for {name found} $worst {
+  lassign $found pin slew
+  lappend lines [format "%s %s %.1f" $name $pin $slew]
 }
 set channel [open $::env(OUT).part w]
 foreach line $lines { puts $channel $line }

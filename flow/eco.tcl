@@ -137,9 +137,11 @@ set slow_clocks [llength [slow_clock_nets $clock_slew_limit]]
 puts "ECO $slow_clocks clock nets with a pin over $clock_slew_limit ps at SS"
 # That ratio differs from net to net, so the TT figure is read as well, in a
 # session of its own with the TT libraries on the same extraction, and a net
-# with a pin over 57 ps there also gets a stronger driver (3 ps under
-# sign-off's limit, for the difference between this extraction and
-# sign-off's).
+# with a register clock pin over 57 ps there also gets a stronger driver (3 ps
+# under sign-off's limit, for the difference between this extraction and
+# sign-off's). Where that driver is a buffer at the largest size, a copy of it
+# on the same input, placed at the centre of the far half of its sinks, takes
+# that half (CLOCK SLEW EDIT).
 set clock_slew_tt_limit 57.0
 proc slow_clock_nets_tt {stage spef} {
   global build_dir report_dir clock_slew_tt_limit
@@ -157,7 +159,7 @@ proc slow_clock_nets_tt {stage spef} {
     puts "ECO clock slew at TT: $pin $slew ps on $net"
     lappend nets $net
   }
-  puts "ECO [llength $nets] clock nets with a pin over $clock_slew_tt_limit ps at TT"
+  puts "ECO [llength $nets] clock nets with a register clock pin over $clock_slew_tt_limit ps at TT"
   return $nets
 }
 set slow_clocks_tt [slow_clock_nets_tt $eco_from $start_spef]
@@ -251,10 +253,47 @@ foreach delay $delays {
 
 # CLOCK SLEW EDIT
 # Each driver grows one size a round; one already at the largest is named in
-# the log and left.
+# the log and left, unless the net is in the TT list and its driver is a
+# buffer, which is then copied. Such a net and the copy's are routed again
+# (clock_copy_nets).
 set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-proc grow_clock_drivers {nets label} {
+set clock_copy_nets {}
+proc copy_clock_driver {net inst} {
+  global eco_prefix clock_copy_nets
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] origin_x origin_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} { puts "ECO clock slew: [$net getName] has one sink and is left"; return }
+  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far { set sum_x [expr {$sum_x + [lindex $sink 2]}]; set sum_y [expr {$sum_y + [lindex $sink 3]}] }
+  set index 0
+  while {[$block findInst ${eco_prefix}eco_clock_copy_$index] ne "NULL"} { incr index }
+  set clone [odb::dbInst_create $block [$inst getMaster] ${eco_prefix}eco_clock_copy_$index]
+  set clone_net [odb::dbNet_create $block ${eco_prefix}eco_clock_copy_net_$index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach sink $far {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  dict set clock_copy_nets [$net getName] $net
+  dict set clock_copy_nets [$clone_net getName] $clone_net
+  dict set clock_copy_nets [[[$inst findITerm A] getNet] getName] [[$inst findITerm A] getNet]
+  puts "ECO clock slew: [$clone getName] copies [$inst getName] for [llength $far] of [llength $sinks] sinks of [$net getName]"
+}
+proc grow_clock_drivers {nets label {copy_nets {}}} {
   global stronger
   set grown 0
   set seen {}
@@ -265,14 +304,19 @@ proc grow_clock_drivers {nets label} {
     if {$driver eq "NULL"} { puts "ECO clock slew: [$net getName] has no cell driver and is left"; continue }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![dict exists $stronger $master]} { puts "ECO clock slew: [$inst getName] ($master) drives [$net getName] and is not grown"; continue }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-    incr grown
+    if {[dict exists $stronger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      incr grown
+    } elseif {[lsearch -exact $copy_nets [$net getName]] >= 0 && [regexp {^BUF} $master]} {
+      copy_clock_driver $net $inst
+    } else {
+      puts "ECO clock slew: [$inst getName] ($master) drives [$net getName] and is not grown"
+    }
   }
   puts "ECO clock slew $label: $grown drivers grown"
 }
 set tt_nets [lmap name $slow_clocks_tt {$block findNet $name}]
-grow_clock_drivers [concat [slow_clock_nets $clock_slew_limit] $tt_nets] "round 1"
+grow_clock_drivers [concat [slow_clock_nets $clock_slew_limit] $tt_nets] "round 1" $slow_clocks_tt
 grow_clock_drivers [slow_clock_nets $clock_slew_limit] "round 2"
 
 # AXI_CLK TRUNK EDIT
@@ -339,14 +383,14 @@ proc slew_violator_pins {file} {
   return [dict keys $pins]
 }
 #
-# A pass whose extracted wires miss no slew, capacitance or fanout limit, with
-# scan_en free, runs no repair_design. It weighs nets on its own estimates and
+# A pass whose extracted wires miss no slew or capacitance limit, with scan_en
+# free, runs no repair_design (neither Liberty nor the SDC limits fanout). It weighs nets on its own estimates and
 # can cut a branch off a net that meets every limit, which speeds up the pins
 # left on that net while the timer still reads the net's extraction from
 # before the cut, so hold repair does not see them.
 unset_case_analysis [get_ports scan_en]
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "ECO with scan_en free: $electrical_misses slew, capacitance and fanout misses"
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO with scan_en free: $electrical_misses slew and capacitance misses"
 if {$electrical_misses > 0} { repair_design -slew_margin 10 }
 set slew_buffers 0
 foreach name [slew_violator_pins $report_dir/${eco_to}_slew_left.txt] {
@@ -416,7 +460,7 @@ proc changed_nets {before} {
   return $changed
 }
 set changed [changed_nets $before]
-dict for {name net} $trunk_nets {
+dict for {name net} [dict merge $trunk_nets $clock_copy_nets] {
   if {[$block findNet $name] ne "NULL"} { dict set changed $name $net }
 }
 foreach name $port_nets {
@@ -499,7 +543,8 @@ for {set round 1} {1} {incr round} {
   set before [placed_cells]
   global_route -congestion_report_file $report_dir/congestion_${eco_to}_mend${round}_start.rpt
   global_route -start_incremental
-  grow_clock_drivers [lmap name $slow_clocks_tt {$block findNet $name}] "mending round $round"
+  set clock_copy_nets {}
+  grow_clock_drivers [lmap name $slow_clocks_tt {$block findNet $name}] "mending round $round" $slow_clocks_tt
   if {$hold < 0} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin 5
@@ -509,7 +554,9 @@ for {set round 1} {1} {incr round} {
     set_dont_use $hold_cells
   }
   legalize_new_cells $before
-  route_again [changed_nets $before] ${eco_to}_mend$round
+  set changed [changed_nets $before]
+  dict for {name net} $clock_copy_nets { dict set changed $name $net }
+  route_again $changed ${eco_to}_mend$round
   extract $eco_to $build_dir/$eco_to.spef
   lassign [report_slack "after mending round $round"] setup hold
 }

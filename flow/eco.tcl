@@ -141,7 +141,8 @@ puts "ECO $slow_clocks clock nets with a pin over $clock_slew_limit ps at SS"
 # under sign-off's limit, for the difference between this extraction and
 # sign-off's). Where that driver is a buffer at the largest size, a copy of it
 # on the same input, placed at the centre of the far half of its sinks, takes
-# that half (CLOCK SLEW EDIT).
+# that half; where it drives one sink, it moves halfway to that sink, so that
+# the wire is split between its input and its output (CLOCK SLEW EDIT).
 set clock_slew_tt_limit 57.0
 proc slow_clock_nets_tt {stage spef} {
   global build_dir report_dir clock_slew_tt_limit
@@ -269,7 +270,15 @@ proc copy_clock_driver {net inst} {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $iterm $x $y]
   }
-  if {[llength $sinks] < 2} { puts "ECO clock slew: [$net getName] has one sink and is left"; return }
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] distance iterm x y
+    $inst setLocation [expr {($origin_x + $x) / 2}] [expr {($origin_y + $y) / 2}]
+    dict set clock_copy_nets [$net getName] $net
+    dict set clock_copy_nets [[[$inst findITerm A] getNet] getName] [[$inst findITerm A] getNet]
+    puts [format "ECO clock slew: %s moves %.1f um towards the one sink of %s" [$inst getName] [microns [expr {$distance / 2}]] [$net getName]]
+    return
+  }
+  if {[llength $sinks] < 1} { puts "ECO clock slew: [$net getName] has no sink and is left"; return }
   set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
   set sum_x 0
   set sum_y 0
@@ -420,14 +429,14 @@ repair_timing -hold -hold_margin 5
 read_constraints $sdc_func
 set_dont_use $hold_cells
 # A new cell that abuts an old one can take the router's access to the old
-# cell's pins (DRT-1231 in run r3), so new and resized cells keep a site clear
-# on each side.
+# cell's pins (DRT-1231 in run r3), so new, resized and moved cells keep a
+# site clear on each side, and only they are legalized.
 proc legalize_new_cells {before} {
   set block [ord::get_db_block]
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
     } elseif {[[$inst getMaster] getType] eq "CORE"} {
       lappend moved [get_cells $name]

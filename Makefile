@@ -52,7 +52,7 @@ CTS_INPUTS := $(COMMON) flow/cts.tcl flow/scan_order.tcl flow/hold_split.tcl flo
 GLOBAL_ROUTE_INPUTS := $(COMMON) flow/global_route.tcl flow/clock_slew.tcl constraints/dmp_func.sdc $(BUILD)/cts.odb
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/detail_route.tcl flow/route_markers.tcl $(BUILD)/global_route.odb
 ECO_INPUTS := $(COMMON) flow/eco.tcl flow/clock_slew_tt.tcl flow/route_split_ends.tcl flow/route_markers.tcl flow/port_skew.tcl flow/clock_slew.tcl flow/extract.tcl constraints/dmp_func.sdc constraints/dmp_shift.sdc $(BUILD)/detail_route.odb
-ECO2_INPUTS := $(COMMON) flow/eco2.tcl flow/eco.tcl flow/clock_slew_tt.tcl flow/route_split_ends.tcl flow/route_markers.tcl flow/port_skew.tcl flow/clock_slew.tcl flow/extract.tcl constraints/dmp_func.sdc constraints/dmp_shift.sdc $(BUILD)/eco.odb
+ECO2_INPUTS := $(COMMON) flow/eco2.tcl flow/eco.tcl flow/eco_flavour.tcl flow/clock_slew_tt.tcl flow/route_split_ends.tcl flow/route_markers.tcl flow/port_skew.tcl flow/clock_slew.tcl flow/extract.tcl constraints/dmp_func.sdc constraints/dmp_shift.sdc $(BUILD)/eco.odb
 FINAL_INPUTS := $(COMMON) flow/final.tcl $(BUILD)/eco2.odb
 $(eval $(call stamp,clock_tree,$(CLOCK_TREE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))

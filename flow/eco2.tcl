@@ -8,15 +8,23 @@ set eco_to eco2
 set eco_prefix eco2_
 set eco_mend_rounds 1
 
-# The second pass repairs setup without buffering. After one pass its setup
-# misses are a few ps, and rebuffering builds a net's new tree from the net's
-# global route, which can reach fewer pins than the net has (RSZ-0074), and
-# then the repair stops the pass. Sizing, Vt swaps, cloning and the flop
-# flavours remain.
-rename repair_timing repair_timing_all_moves
+# The second pass leaves setup to the flop flavours, and a hold repair that
+# stops on RSZ-0074 is logged and the pass goes on to route what it changed.
+# After the first pass the setup misses are a few ps. The resizer times each
+# net that it edits on a tree built from the net's global route, and in the
+# second pass that route can reach fewer pins than the net has (RSZ-0074 on
+# nets of the rst_n paths, with and without buffering), which stops the
+# repair where it stands.
+rename repair_timing repair_timing_tool
 proc repair_timing {args} {
-  if {[lsearch -exact $args -setup] >= 0 && [lsearch -exact $args -skip_buffering] < 0} { lappend args -skip_buffering }
-  uplevel 1 [list repair_timing_all_moves {*}$args]
+  if {[lsearch -exact $args -setup] >= 0} {
+    puts "ECO setup repair ($args) is left to the flop flavours in the second pass"
+    return
+  }
+  if {[catch {uplevel 1 [list repair_timing_tool {*}$args]} message]} {
+    if {![string match *RSZ-0074* $message]} { error $message }
+    puts "ECO hold repair ($args) stopped on RSZ-0074: $message"
+  }
 }
 
 source flow/eco.tcl

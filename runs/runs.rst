@@ -8,7 +8,7 @@ Timing at placement uses placement-estimated parasitics and ideal clocks, and la
 estimates. Runs t1 and t2 are trials of the clock tree stage on run p5's placement. Runs r1 to r3 are
 full passes from a clean checkout. Run c1 is the floorplan check with the strap keep-out on the
 placed databases of runs r3 and r4. Trials t3 to t15 are runs of the clock tree stage on run r4's
-placement. Runs r5, r6 and r8 are closing runs, runs r9, r11 and r12 closing runs that stopped in their ECO stage (run r12 continued from its first ECO pass at a later commit), run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
+placement. Runs r5, r6 and r8 are closing runs, runs r9, r11 and r12 closing runs that stopped in their ECO stage (run r12 continued from its first ECO pass at a later commit), run r13 the closing run of the mended ECO stage, run r10 one stopped by hand at global route, and run r7 rebuilds run r6 from its ECO stage on. Probes
 x3 and x4 try the router and the second ECO pass on run r7's databases, and probes x5 to x7 the router
 on cropped copies of run r8's routed database, probe x8 run r9's second ECO pass again, probes x9 and x10 run r11's first ECO pass, and probe x11 run r12's second ECO pass to its hold repair. Trials k1 to k16 are runs of the stages from the
 clock tree to global route on run r8's placement (k14 and k16 on run r10's, k15 from run r11's power grid), and screens s1 to s20 runs of the tree builder
@@ -537,6 +537,18 @@ well. The WNS and hold of runs r3, r5, r6, r7 and r8 are sign-off's, with extrac
      - 85,034 in the Vt count
      - 290.52 x 181.44
      - run-r12
+   * - r13
+     - b25f4f6 to detailed routing, a clean clone beside the locked limits; the ECO passes at
+       d61f50e and dfdded7, whose inputs the stamps match
+     - sign-off, SIGNOFF PASS under ``make signoff``
+     - -9.29 at global route (estimates); +1.08 (sign-off, SS)
+     - 0 (sign-off)
+     - +4.5 (sign-off, FF); 46, 1 in shift, 116, 9, 484 and 12 buffers (668)
+     - 0
+     - none after detailed routing and after each ECO pass; sign-off's drc and routing pass
+     - 84,864 in the Vt count
+     - 290.52 x 181.44
+     - run-r13
    * - x11
      - run r12's second ECO pass to its hold repair, on a copy of its first pass's database, with
        edited nets timed on estimates (probe, two tries)

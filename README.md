@@ -10,14 +10,12 @@ to GDS, the project's own checks, a whole `signoff run` and `signoff run --relea
 verdicts read **SIGNOFF PASS**: 29 checks pass under the release bars, and 28 in `make signoff`,
 whose record check writes `runs/signoff.csv` rather than compare it. Its stages up to detailed
 routing ran at commit f9c94ba and the rest at commit f232331, which changed only the ECO stage
-and what follows it (`runs/run-r8.rst`). That database is release 2.0. The flow has since been
-changed to recover the hold buffers and setup that the clock tree cost (release 2.1, open): its
-clean runs r9 (commit 7762296), r11 (commit b6597ec) and r12 (commit 2dc9f1f) stopped in their
-ECO stage and made no release (`runs/run-r9.rst`, `runs/run-r11.rst`, `runs/run-r12.rst`). Run
-r12 stopped in its second ECO pass on a name lookup, which commit f431573 mends, and continued
-from its first pass at that commit to sign-off, which read **SIGNOFF FAIL**: one hold miss of
-23.7 ps at FF that the second pass made, 2.0 ps of setup on the `rst_n` input path, and the eight
-`scan_out` pins without a port buffer (mended in commit 9c76ba9).
+and what follows it (`runs/run-r8.rst`). That database is release 2.0. The flow at commit
+dfdded7 recovers the hold buffers and setup that the clock tree cost (release 2.1): its run r13,
+from an empty build folder in a clean clone beside the locked limits, reads **SIGNOFF PASS**
+under `make signoff` (28 checks passed) and under `make release` (29), with setup +1.08 ps at SS, hold +4.5 ps at FF and 668
+hold buffers over the whole flow (`runs/run-r13.rst`). Release 2.1's own targets for insertion,
+skew, cell count and power are missed (below).
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -64,25 +62,22 @@ typical-only views, so every path through them is an estimate.
 
 ## Release 2.1: clock tree and hold recovery (open)
 
-The job's own targets, beside the locked limits, on the frozen RTL. No run has made release 2.1.
-Run r12 (commit 2dc9f1f, from its second ECO pass on at f431573) reached a final database and
-sign-off, which failed, so its final figures are measured but release none; the others are from
-the runs and trials named in the table (`runs/tree-and-hold-recovery.rst`, `runs/run-r9.rst`,
-`runs/run-r11.rst`, `runs/run-r12.rst`). Run r12 repeats run r11's figures up to its first ECO
-pass, whose inputs are the same.
+The job's own targets, beside the locked limits, on the frozen RTL. The measured figures are run
+r13's (the flow at commit dfdded7, `runs/run-r13.rst`) unless the table names another run or
+trial (`runs/tree-and-hold-recovery.rst`).
 
 | figure | release 2.0 (run r8) | target | measured | status |
 |---|---|---|---|---|
-| hold buffers over the whole flow | 4,334 | at most 1,500 | run r12: 46 and 1 in shift at the tree, 158 and 1 at global route, 692 in the first ECO pass and 55 in the second at commit f431573, 953 in all, on a database that fails sign-off | open |
-| placed cells | 87,459 | at most 84,500 | run r12: 85,034 cells in the final database's Vt count (run r8: 87,177 in the same count) | missed in run r12 |
-| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | run r12: 371.5 ps at SS and 228.3 ps at FF on its final database (`make check-clocks`); run r11: 372.1 ps at SS before the ECO stage; 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
-| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | run r12: 144.0 ps at SS and 107.6 ps at FF on its final database (`make check-clocks`); run r11: 146.9 ps at SS before the ECO stage; 177.3 ps on global route estimates (trial k8) | missed, pending |
-| clock network power | 11.8 mW | at most 10.0 mW | run r12: 12.1 mW (sign-off's `clock_power_mw`) | missed in run r12 |
-| power on the workload | 125.5 mW | at most 123.0 mW | run r12: 126.0 mW, 84.2 mW of it in the macros | missed in run r12 |
-| setup WNS at global route | -5.7 ps | 0 or better | run r11: -12.53 ps, on the input path from `rst_n` into the second subcarrier's loop; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
-| sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | run r12: -2.0 ps at SS on the `rst_n` input path, -23.7 ps at FF on one scan input | missed in run r12 |
-| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), run r12's detailed routing and first ECO pass left no marker and did not stop | met |
-| one run, one commit | two processes, two commits | one process at one commit | runs r9 (7762296), r11 (b6597ec) and r12 (2dc9f1f): one process each, all stopped in the ECO stage; run r12 continued from its first ECO pass at f431573 to SIGNOFF FAIL | open |
+| hold buffers over the whole flow | 4,334 | at most 1,500 | 46 and 1 in shift at the tree, 116 and 9 at global route, 484 and 12 in the two ECO passes, 668 in all | met |
+| placed cells | 87,459 | at most 84,500 | 84,864 cells in the final database's Vt count, 85,146 placed (sign-off) | missed |
+| `clk` mean insertion at SS, extracted | 368.3 ps | at most 300 ps | 372.9 ps at SS and 229.1 ps at FF on the final database (`make check-clocks`); 392.5 ps at SS on placement estimates; best 398.1 ps on global route estimates (trial k10) | missed, pending |
+| `clk` skew at SS, extracted | 131.1 ps | at most 100 ps | 154.1 ps at SS and 116.6 ps at FF on the final database (`make check-clocks`); 177.3 ps on global route estimates (trial k8) | missed, pending |
+| clock network power | 11.8 mW | at most 10.0 mW | 12.1 mW (sign-off's `clock_power_mw`) | missed |
+| power on the workload | 125.5 mW | at most 123.0 mW | 126.0 mW, 84.2 mW of it in the macros | missed |
+| setup WNS at global route | -5.7 ps | 0 or better | -9.29 ps on its own estimates, on the input path from `rst_n` into the first subcarrier's phasor table; +3.16 ps on run r8's placement (trial k12); an earlier launch, timing-driven placement and a 20 ps margin at the tree gave -9.65, -14.52 and -16.08 ps (trials k13, k15, k16) | missed, pending |
+| sign-off setup at SS and hold at FF | +2.2 ps, +3.6 ps | at least these | setup +1.08 ps at SS, hold +4.5 ps at FF (sign-off) | hold met, setup missed |
+| router markers at the end of each routing stage | 819 after the first ECO pass | none, or the stage fails | the stage fails on a marker (`flow/route_markers.tcl`, `make check-route-markers-case`, and run r8's first pass seen failing); run r11's first ECO pass failed on 1,536 markers left by its retry after DRT-1231, whose wire end the split-end scan missed; with the scan mended (commit 6e88001), run r13's detailed routing and both ECO passes left no marker and did not stop | met |
+| one run, one commit | two processes, two commits | one process at one commit | every stage of run r13 ran with the inputs of commit dfdded7 (its stamps match that commit), but not in one `make` process (`runs/run-r13.rst`, Stamps) | open |
 
 The cell count was taken at the first synthesis: 76,833 cells at four lanes and 37,823 at two.
 Two lanes come nearer the estimate but carry only 12 LLRs per cycle and five macros, against the
@@ -158,27 +153,24 @@ Closed:
 
 Open:
 
-- Release 2.1 (above): run r12 (commit 2dc9f1f, one process, a clean clone) went through
-  detailed routing and both ECO passes with no router marker: the split-end scan routed run r11's
-  DRT-1231 net again in whole, the port-register trim's most local moves kept every port register
-  within 50 ps of the mean (worst +40.4 ps at SS after the second pass), and the router did not
-  stop on a notch pin as in run r9 (DRT-0206). The second pass first stopped on a lookup of the
-  `axi_clk` trunk buffer that it had just added, by a name that `insert_buffer` had changed; commit
-  f431573 takes the buffer from the command's result, and the run went on from its first pass's
-  database at that commit (`make -o build/dmp/eco.odb`), so it is not one run at one commit. The
-  first pass had taken that trunk buffer out for +13.5 ps at SS (-1.2 ps at FF), leaving -13.5 and
-  -16.8 ps, and the second put it back; commit 677009c sizes the trunk on the worse of both
-  corners, which on run r12's routed wires keeps the trunk as it is and before its second pass
-  adds one buffer, and no ECO pass has run with it yet. Its sign-off failed on three items:
-  - `scan_out` port buffers: the chain order after the tree moved each `scan_out` port to its new
-    last flop, and the port buffer left without a load was removed. Commit 9c76ba9 moves the
-    buffer's input instead (seen on run r12's tree database, not yet in a run).
-  - Hold, -23.7 ps at FF on `g_lane[0].u_stats.t1_valid`'s scan input: the second pass's
-    `repair_design` cut a 91 um branch off the driving flop's output, and the hold repair that
-    followed read the net's extracted parasitics from before the edit (+8.8 ps). The ECO stage
-    times edited nets on stale extracted parasitics; two ways to time them on estimates stopped
-    the repair (probe x11), and no third pass mends what the second one edits. Open.
-  - Setup, -2.0 ps at SS on the input path from `rst_n` into the second subcarrier's loop (below).
+- Release 2.1 (above): run r13 of the flow at commit dfdded7 reads **SIGNOFF PASS** under `make
+  signoff`, and every figure that the specification bounds is met; the job's own targets for
+  mean insertion, skew, cell count, clock power and workload power are missed, as is setup at
+  global route, and setup at sign-off (+1.08 ps) is below release 2.0's +2.2 ps. The ECO stage
+  as run:
+  - Hold is repaired on each pass's own extraction, `repair_design` runs only where the
+    extracted wires miss a slew or capacitance limit, and the second pass can end with one
+    mending round of hold and clock slew on its new extraction (not needed in run r13). An edited
+    net is still timed on its extraction from before the edit until the next extraction.
+  - Clock slew is read at TT on the flops' clock pins as well as at SS, in a session of its own
+    (`flow/clock_slew_tt.tcl`); a net whose driver is at the largest size gets a copy of it, or,
+    with one sink, the driver halfway to it.
+  - The second pass leaves setup to the flop flavours (`flow/eco_flavour.tcl`): its setup repair
+    stopped on RSZ-0074 twice in run r13, with and without buffering, on nets whose global route
+    reaches fewer pins than the net has. A hold repair that stops on RSZ-0074 is logged and the
+    pass goes on; such a stop would leave hold to the mending round.
+  - The flop flavour gives a scan flop the SLVT twin of its master only where it ends a setup
+    miss; run r13 swapped two, and a swap that worsens hold is taken back.
 - Setup at global route: trial k11's -34.5 ps on the input paths from `rst_n` and
   `eq_sym_valid` was the SDC's reference register for the port budgets, chosen when global route
   read the SDC with no parasitics loaded, 51 ps after the mean. The tree and global route stages
@@ -187,8 +179,9 @@ Open:
   global route ends at -12.53 ps on the input path from `rst_n` into the second subcarrier's
   loop: the gate that joins `rst_n` and `eq_sym_valid` sits 55 um east of both the port and the
   loop, and the path runs 405 ps from the port to the register, for the ECO stage to close. In
-  run r12 the ECO passes brought it to -2.2 ps on their own extraction, and sign-off read -2.0 ps
-  at SS: it is not closed.
+  run r13 global route ends at -9.29 ps on the input path from `rst_n` into the first
+  subcarrier's phasor table, the ECO passes left -1.3 ps on their own extraction, and the flop
+  flavours end it at +1.4 ps (sign-off +1.08 ps at SS).
 - Insertion and skew targets of release 2.1 (`signoff/pending`): twenty settings of the tree
   builder leave the mean insertion at 385 to 390 ps on placement estimates; reaching 300 ps needs
   a tree that the project builds itself below the clock gates, which was not tried.
@@ -218,10 +211,10 @@ Open:
 
 ## Releases
 
-Release 2.1 has not been made: its runs r9 (commit 7762296), r11 (commit b6597ec) and r12
-(commit 2dc9f1f) stopped in the ECO stage (`runs/run-r9.rst`, `runs/run-r11.rst`,
-`runs/run-r12.rst`), run r12's continuation at commit f431573 read **SIGNOFF FAIL** under `make
-signoff` and `make release`, and run r10 (commit c082cb6) was stopped at global route.
+Release 2.1 has not been made. Run r13 (the flow at commit dfdded7, `runs/run-r13.rst`) reads
+**SIGNOFF PASS** under `make signoff`, and `make release` on its database reads **SIGNOFF PASS**, 29
+checks passed. Its own targets for insertion, skew, cells
+and power are missed (above), and the integration notes still give release 2.0's figures.
 
 Release 2.0 is run r8's database (`runs/run-r8.rst`), built from the flow of commit f232331 (the
 repository at commit 6670ac0): `signoff run signoff/dmp.toml --release` on it reads **SIGNOFF
